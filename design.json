@@ -32,7 +32,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=backtoback", "+test=stalls +seed=1", "+test=stalls +seed=2",
-                 "+test=skew", "+test=commit", "+test=race", "+test=mismatch", "+test=core_reset",
+                 "+test=skew", "+test=commit", "+test=race", "+test=mismatch", "+test=core_reset +then=curve_reset",
                  "+test=axil_reset", "+test=passthrough", "+test=arith"]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,7 @@ Each finding below is a failing case worked through the plan, with its
 severity, the fix now in the specification (or the reason for none), and
 the bench run or flow report that covers it. Bench runs are named by their
 ``+test`` argument. A second reading of the plan added the cases R-1 to
-R-3.
+R-3, and R-4 was found in the frozen RTL.
 
 2. Findings
 ===========
@@ -150,3 +150,15 @@ The table lists every finding.
        toggle.
      - ``core_reset`` and ``axil_reset`` (after odd and even numbers of
        writes)
+   * - R-4
+     - A curve write in flight when a core reset begins is answered with
+       SLVERR, as DR-6 requires, yet the register file may have carried
+       it out. The entry then differs in the bank that was idle, which is
+       bank 0, active at once, when bank 1 was active before the reset.
+     - medium
+     - No RTL change. The entry is unknown, and after such a reset
+       software rewrites bank 1 and commits with COEF and CURVE set before
+       the sources restart (section 3.2 of the specification).
+     - ``core_reset``, whose run goes on with the case ``curve_reset``
+       (the bank active before the reset stays whole, the other holds the
+       old or the new word, at both selects)

@@ -200,7 +200,7 @@ A write is refused with SLVERR, and changes nothing, when:
 * it targets COMMIT while STATUS.SWAP_HOLD is set, or on the edge at
   which the commit is sampled;
 * a core reset begins while it is in flight (section 3.5), except that a
-  curve write may then already have reached the idle bank.
+  curve write may then already have been carried out.
 
 A read is refused with SLVERR and returns 0 when its address is unmapped
 or lies in the curve window, or when a core reset begins while it is in
@@ -252,8 +252,8 @@ writes. A commit without CURVE leaves the select alone.
 Software writes all 256 entries of a bank before its first curve commit.
 A bank that was never written holds unknown values, and so do the pixels
 read from it. The banks keep their contents through both resets, so a
-bank may be committed again without rewriting it. A core reset returns
-the select to bank 0.
+bank may be committed again without rewriting it, unless a core reset
+refused a curve write. A core reset returns the select to bank 0.
 
 3. Ordering and collisions
 ==========================
@@ -412,9 +412,11 @@ Edges R, E, A and B are defined in section 1.2.
      - Low after A
    * - AXI4-Lite access in flight
      - Completes with SLVERR. A register write changes nothing. A curve
-       write carried out in the cycle before the reset takes effect may
-       still reach the idle bank, which no reset clears. A write missing
-       its address or data takes it after E and is then refused.
+       write may have been carried out all the same, in the bank that was
+       idle, and software then rewrites bank 1 and commits it before the
+       sources restart (Cortona-HDRC HDR Composer and Tone Mapper, section
+       3.2). A write missing its address or data takes it after E and is
+       then refused.
      - Dropped without a response. A write in flight at A may or may not
        have taken effect.
    * - Response already presented

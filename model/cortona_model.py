@@ -207,8 +207,8 @@ CURVE_END = CURVE_BASE + 4 * 256
 class RegisterFile:
     """Register-level behaviour of the AXI4-Lite map and the bank swap.
 
-    LAST_SWAP is None where the specification leaves it open (a write of 0
-    to COMMIT with no commit pending)."""
+    LAST_SWAP is None where a case leaves it open (a COMMIT write that races
+    the sample), and a curve entry is None while its value is unknown."""
 
     def __init__(self):
         self.curve = [[None] * 256, [None] * 256]
@@ -250,8 +250,6 @@ class RegisterFile:
             elif self.commit:
                 self.commit = 0
                 self.last_swap = 0
-            elif self.last_swap != 0:
-                self.last_swap = None
             return OKAY
         if address in SHADOW:
             if self.commit:
@@ -264,6 +262,19 @@ class RegisterFile:
             self.curve[1 - self.select][(address - CURVE_BASE) >> 2] = data & 0xFFFFFFFF
             return OKAY
         return SLVERR
+
+    def core_reset_in_curve_write(self, address):
+        """Core reset that refuses a curve write in flight.
+
+        The write may already have reached the bank that was idle, so that
+        entry becomes unknown. Returns the bank, or None when the write was
+        refused for a pending commit and cannot have been carried out."""
+        bank = None
+        if not self.commit:
+            bank = 1 - self.select
+            self.curve[bank][(address & 0x3FC) >> 2] = None
+        self.core_reset()
+        return bank
 
     def read(self, address):
         address &= 0xFFC
@@ -299,7 +310,7 @@ class RegisterFile:
     def active_curve(self):
         curve = self.curve[self.select]
         if any(word is None for word in curve):
-            raise ValueError("active curve bank holds unwritten entries")
+            raise ValueError("active curve bank holds unknown entries")
         return list(curve)
 
 

@@ -43,6 +43,8 @@ OP_WRITE_SWEEP = 0x14
 OP_WRITE_READ = 0x15
 OP_READ_SWEEP = 0x16
 OP_RATE = 0x17
+OP_EITHER = 0x18
+OP_EITHER_END = 0x19
 OP_HEADER = 0xA5
 MAGIC = 0x434F5254
 
@@ -206,6 +208,47 @@ class Case:
         assert len(responses) == 1
         self.emit(OP_WRITE_BLOCK, CURVE_BASE, index, len(words), responses.pop())
         self.writes += len(words)
+
+    def refused_curve_write(self, entry, word, delay, cycles=4):
+        """Curve write met by a core reset that answers it with SLVERR.
+
+        The bench checks the response, which takes the place of the value to
+        restore. The entry becomes unknown in the bank that was idle."""
+        address = CURVE_BASE + 4 * entry
+        self.before_write(address, word)
+        self.emit(OP_RESET_ACCESS, CORE | 4 | delay << 4, word, address | cycles << 16, SLVERR)
+        self.writes += 1
+        bank = self.regs.core_reset_in_curve_write(address)
+        self.aligner.reset()
+        self.swap_open = False
+        self.start_paired = self.start_waited = -1
+        return bank
+
+    def either_frame(self, lines, width, sample, bank, entry, words):
+        """Releases one frame that reads a curve entry holding one of two words.
+
+        The pixels for words[0] are expected first and those for words[1]
+        follow them, and the bench accepts either block."""
+        start = len(self.expected)
+        base, residual = self.frame(lines, width, sample, residual_codes(self.rng, "random"))
+        count = lines * width
+        self.emit(OP_EITHER, 0, start, start + count, count)
+        self.regs.curve[bank][entry] = words[0]
+        self.release_frames(len(self.bases), len(self.residuals))
+        assert len(self.expected) == start + count
+        self.regs.curve[bank][entry] = words[1]
+        config = self.regs.active_config()
+        curve = self.regs.active_curve()
+        other = []
+        for offset in range(count):
+            word = pixel(config, curve, self.bases[base + offset] & 0x3FFFFFFF,
+                         self.residuals[residual + offset] & 0x3FFFFFFF)
+            other.append((base + offset, ((self.bases[base + offset] >> 30) & 3) << 36 | word))
+        assert [w for _, w in other] != [w for _, w in self.expected[start:]]
+        self.regs.curve[bank][entry] = None
+        self.settle()
+        self.expected.extend(other)
+        self.emit(OP_EITHER_END)
 
     def sweep_writes(self, start, count, odd=False):
         """Writes random data to consecutive words; a bit map of refusals follows the data."""
@@ -1147,15 +1190,128 @@ def axil_reset():
     case.end()
 
 
+# Delays of the core reset, in clk cycles after the curve write is first
+# presented, at which the write is answered with SLVERR. The RTL carries it
+# out at 3 and 4 but not at 2, and the bench requires one carried out.
+CURVE_RESET_DELAYS = [2, 3, 4]
+
+
+def identity_luma(image):
+    """Luma Y16 = 64 * y with no residual, so that y >> 2 is the curve entry."""
+    for p in range(PIECES):
+        set_luma(image, p, [0, 16384, 0])
+    image[0x010] = 8
+    set_dq(image, 0, 512, 0, 0, 0, 0)
+
+
+def entry_picture(rng, entry):
+    """Every eighth pixel reads the given curve entry, the others any entry."""
+    def sample(line, x):
+        y = 4 * entry if x % 8 == 0 else 4 * rng.randrange(256)
+        return [y + rng.randint(0, 3), rng.randint(0, 1023), rng.randint(0, 1023)]
+    return sample
+
+
+def curve_reset():
+    case = Case("curve_reset", 22, 400000)
+    rng = case.rng
+    case.emit(OP_FIGURES, 2)
+    image = mild_config(rng)
+    identity_luma(image)
+
+    def run_frame(width=64, entry=None):
+        entry = rng.randrange(256) if entry is None else entry
+        case.frame(1, width, entry_picture(rng, entry), residual_codes(rng, "random"))
+        case.release_frames(len(case.bases), len(case.residuals))
+        case.settle()
+
+    def flip():
+        case.commit(2)
+        run_frame(4)
+
+    # a write of 0 to COMMIT with nothing pending leaves LAST_SWAP alone
+    case.write_config(image, full=True)
+    case.write_curve(tone_curve(rng))
+    case.commit(3)
+    run_frame()
+    case.read(STATUS)
+    case.commit(0)
+    case.read(STATUS)
+    case.read(COMMIT)
+    case.commit(1)
+    case.commit(0)
+    case.read(STATUS)
+    case.commit(0)
+    case.read(STATUS)
+    case.write_curve(tone_curve(rng))
+
+    def refuse(select):
+        assert case.regs.select == select and not case.regs.commit
+        entry = rng.randrange(256)
+        old = case.regs.curve[1 - select][entry]
+        assert old is not None
+        new = old ^ 0x8000
+        assert case.refused_curve_write(entry, new, delay) == 1 - select
+        case.read(STATUS)
+        case.write_config(image)
+        return entry, [new, old]
+
+    for delay in CURVE_RESET_DELAYS:
+        # bank 1 active: the refused write may reach bank 0, which the reset
+        # makes active; the rule rewrites bank 1 and commits it
+        entry, words = refuse(1)
+        case.write_curve(tone_curve(rng))
+        case.commit(3)
+        run_frame(entry=entry)
+        case.commit(2)
+        case.either_frame(1, 64, entry_picture(rng, entry), 0, entry, words)
+        flip()
+        case.write_curve(tone_curve(rng))
+
+        # bank 1 active: a curve commit alone returns to bank 1, whole
+        entry, words = refuse(1)
+        case.commit(3)
+        run_frame(entry=entry)
+        case.commit(2)
+        case.either_frame(1, 64, entry_picture(rng, entry), 0, entry, words)
+        flip()
+        case.write_curve(tone_curve(rng))
+
+        # bank 0 active: the refused write may reach bank 1 and the rule
+        # overwrites it
+        flip()
+        entry, words = refuse(0)
+        case.write_curve(tone_curve(rng))
+        case.commit(3)
+        run_frame(entry=entry)
+
+        # bank 0 active: it stays whole, and bank 1 holds either word
+        flip()
+        entry, words = refuse(0)
+        case.commit(1)
+        run_frame(entry=entry)
+        case.commit(2)
+        case.either_frame(1, 64, entry_picture(rng, entry), 1, entry, words)
+        case.write_curve(tone_curve(rng))
+        flip()
+        case.write_curve(tone_curve(rng))
+        flip()
+
+    case.emit(OP_EITHER_END, 1)
+    case.read(STATUS)
+    case.end()
+
+
 SCENARIOS = [workload, backtoback, stalls, skew, mismatch, passthrough, arith, commit, race,
-             core_reset, axil_reset]
+             core_reset, axil_reset, curve_reset]
 
 
-def main():
+def main(names):
     os.makedirs(CASES, exist_ok=True)
-    for scenario in SCENARIOS:
-        scenario()
+    known = {scenario.__name__: scenario for scenario in SCENARIOS}
+    for name in names or known:
+        known[name]()
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1:])

@@ -322,6 +322,73 @@ def test_core_reset_keeps_curves():
         regs.active_curve()
 
 
+def test_idle_commit_write_keeps_last_swap():
+    regs = RegisterFile()
+    regs.write(0x008, 1)
+    regs.sample()
+    regs.swap()
+    assert regs.write(0x008, 0) == OKAY
+    assert regs.status() == 0b0100
+    assert regs.status_mask() == 0x10F
+    regs.write(0x008, 1)
+    assert regs.write(0x008, 0) == OKAY
+    assert regs.status() == 0
+    assert regs.write(0x008, 0) == OKAY
+    assert regs.status() == 0 and regs.read(0x008) == (0, OKAY)
+
+
+def written_banks(regs, first, second):
+    for a in range(256):
+        regs.write(0x800 + 4 * a, first + a)
+    regs.write(0x008, 2)
+    regs.sample()
+    regs.swap()
+    for a in range(256):
+        regs.write(0x800 + 4 * a, second + a)
+
+
+def test_curve_write_at_core_reset_bank_1_idle():
+    regs = RegisterFile()
+    written_banks(regs, 1000, 2000)
+    regs.write(0x008, 2)
+    regs.sample()
+    regs.swap()
+    assert regs.select == 0
+    assert regs.core_reset_in_curve_write(0x800 + 4 * 9) == 1
+    assert regs.select == 0 and regs.status() == 0
+    assert regs.active_curve()[9] == 2009
+    assert regs.curve[1][9] is None and regs.curve[1][10] == 1010
+    for a in range(256):
+        regs.write(0x800 + 4 * a, 3000 + a)
+    regs.write(0x008, 2)
+    regs.sample()
+    regs.swap()
+    assert regs.active_curve()[9] == 3009
+
+
+def test_curve_write_at_core_reset_bank_0_idle():
+    regs = RegisterFile()
+    written_banks(regs, 1000, 2000)
+    assert regs.select == 1
+    assert regs.core_reset_in_curve_write(0x800 + 4 * 200) == 0
+    assert regs.select == 0 and regs.curve[0][200] is None
+    with pytest.raises(ValueError):
+        regs.active_curve()
+    regs.write(0x008, 2)
+    regs.sample()
+    regs.swap()
+    assert regs.active_curve()[200] == 1200
+
+
+def test_curve_write_at_core_reset_with_commit_pending():
+    regs = RegisterFile()
+    written_banks(regs, 1000, 2000)
+    regs.write(0x008, 1)
+    assert regs.write(0x800, 5) == SLVERR
+    assert regs.core_reset_in_curve_write(0x800) is None
+    assert regs.curve[0][0] == 2000
+
+
 def test_status_mismatch_write_one_to_clear():
     regs = RegisterFile()
     regs.mismatch = 1

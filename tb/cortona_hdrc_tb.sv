@@ -32,6 +32,8 @@ module cortona_hdrc_tb;
   localparam int OP_WRITE_READ   = 8'h15;
   localparam int OP_READ_SWEEP   = 8'h16;
   localparam int OP_RATE         = 8'h17;
+  localparam int OP_EITHER       = 8'h18;
+  localparam int OP_EITHER_END   = 8'h19;
   localparam int OP_HEADER       = 8'hA5;
 
   localparam int SCRIPT_MAX  = 8192;
@@ -273,6 +275,10 @@ module cortona_hdrc_tb;
   int           race_classes [3][RACE_MAX];
   int           race_offsets [3][RACE_MAX];
   int           race_attempts [3];
+
+  // frames that may read a curve entry written across a core reset
+  int           either_landed;
+  int           either_kept;
 
   // ==========================================================================
   // Helpers
@@ -873,11 +879,14 @@ module cortona_hdrc_tb;
   endtask
 
   // An access with a reset that starts a set number of clk cycles after the
-  // access is first presented to an axil_clk edge
+  // access is first presented to an axil_clk edge. A curve write cannot be
+  // read back, so its case gives the response it must get in place of the
+  // value to restore.
   task automatic reset_in_access(logic [23:0] flags, logic [31:0] data, logic [31:0] where,
                                  logic [31:0] restore);
     bit core;
     bit is_read;
+    bit is_curve;
     int delay;
     int cycles;
     logic [11:0] address;
@@ -888,6 +897,7 @@ module cortona_hdrc_tb;
 
     core = !flags[0];
     is_read = flags[1];
+    is_curve = flags[2];
     delay = int'(flags[7:4]);
     write_split = int'(flags[11:8]);
     address = where[11:0];
@@ -922,6 +932,15 @@ module cortona_hdrc_tb;
     release_edge = core_release_edge;
     assert_edge = core_assert_edge;
 
+    if (core && is_curve) begin
+      check(!write_dropped, "curve write lost across a core reset");
+      $display("curve write %03h met by a core reset %0d cycles in: response %0d", address, delay,
+               write_response);
+      check(write_response == restore[1:0],
+            $sformatf("curve write %03h met by a core reset %0d cycles in: response %0d, expected %0d",
+                      address, delay, write_response, restore[1:0]));
+      return;
+    end
     if (core && is_read) begin
       check(!read_dropped, "read lost across a core reset");
       if (read_response == OKAY)
@@ -1229,6 +1248,33 @@ module cortona_hdrc_tb;
           check(cyc - rate_start == int'(c),
                 $sformatf("%0d pixels out in %0d cycles", c, cyc - rate_start));
         end
+        OP_EITHER: begin
+          dual_swap = int'(b);
+          dual_alt = int'(c);
+          dual_count = int'(d);
+          match_swap = 1'b1;
+          match_alt = 1'b1;
+          dual_done = 1'b0;
+          dual_on = 1'b1;
+        end
+        OP_EITHER_END: begin
+          if (a[0]) begin
+            check(either_landed > 0,
+                  $sformatf("no curve write refused at a core reset reached its bank (%0d frames)",
+                            either_kept));
+          end else begin
+            while (!dual_done)
+              tick();
+            check(match_swap || match_alt,
+                  "frame after a core reset matches neither word of the curve entry written across it");
+            if (match_swap)
+              either_landed++;
+            else if (match_alt)
+              either_kept++;
+            $display("curve entry written across a core reset holds the %s word",
+                     match_swap ? "new" : "old");
+          end
+        end
         OP_WRITE_READ: begin
           while (axil_clk)
             tick();
@@ -1260,12 +1306,94 @@ module cortona_hdrc_tb;
   endtask
 
   // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  task automatic load_case(string name);
+    string prefix;
+    logic [127:0] header;
+    for (int i = 0; i < SCRIPT_MAX; i++)
+      script[i] = '0;
+    prefix = {"tests/cases/", name};
+    $readmemh({prefix, ".script.hex"}, script);
+    $readmemh({prefix, ".words.hex"}, words);
+    $readmemh({prefix, ".expected.hex"}, expected);
+    header = script[0];
+    if (header[127:120] != 8'(OP_HEADER) || header[95:64] != 32'h434F5254) begin
+      $display("BENCH FAIL: no case files for test '%s'", name);
+      $finish;
+    end
+    script_length = int'(header[63:32]);
+    watchdog_cycles = cyc + int'(header[31:0]);
+    header = script[1];
+    base_count = int'(header[95:64]);
+    residual_count = int'(header[63:32]);
+    data_count = int'(header[31:0]);
+    expect_count = int'(header[119:96]);
+    end_count = expect_count;
+    $display("test %s: %0d script steps, %0d base pixels, %0d residuals, seed %0d, period %.4f ns",
+             name, script_length, base_count, residual_count, seed, period_ns);
+  endtask
+
+  task automatic close_case(string name);
+    if (figures_on) begin
+      close_frame();
+      $display("FIGURE pixels_per_cycle %.4f", ppc_worst);
+      $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE max_latency_cycles %0d", latency_max);
+      check(frames_measured > 0 && ppc_worst >= 1.0,
+            $sformatf("pixels per cycle %.4f over %0d frames", ppc_worst, frames_measured));
+      check(latency_count > 0 && latency_max <= LATENCY_MAX,
+            $sformatf("latency %0d over %0d pixels", latency_max, latency_count));
+    end
+    check(out_pos == end_count, $sformatf("%0d of %0d pixels delivered", out_pos, end_count));
+    check_latency();
+    $display("test %s: %0d checks, %0d pixels, latency %0d, %0d cycles", name, checks,
+             out_pos, latency_first, cyc);
+  endtask
+
+  // Streams, outputs and figures start afresh for the next case
+  task automatic clear_case();
+    base_pos = 0;
+    base_limit = 0;
+    residual_pos = 0;
+    residual_limit = 0;
+    base_gap = 0;
+    residual_gap = 0;
+    stall_rate = 0;
+    fill_target = 0;
+    out_pos = 0;
+    px_seen = 1'b0;
+    stall_ever = 1'b0;
+    figures_on = 1'b0;
+    latency_checked = 1'b1;
+    latency_first = 0;
+    latency_max = 0;
+    latency_count = 0;
+    frame_first = 0;
+    frame_last = 0;
+    frame_pixels = 0;
+    frames_measured = 0;
+    ppc_worst = 0.0;
+    dual_on = 1'b0;
+    dual_done = 1'b0;
+    race_attempts = '{0, 0, 0};
+    either_landed = 0;
+    either_kept = 0;
+    for (int i = 0; i < WORDS_MAX; i++)
+      accept_cycle[i] = 0;
+    for (int i = 0; i < 64; i++) begin
+      latency_pixels[i] = 0;
+      latency_example[i] = 0;
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
   initial begin
-    string prefix;
-    logic [127:0] header;
+    string next_name;
 
     errors = 0;
     checks = 0;
@@ -1384,6 +1512,8 @@ module cortona_hdrc_tb;
     race_base_start = 0;
     race_count = 0;
     race_attempts = '{0, 0, 0};
+    either_landed = 0;
+    either_kept = 0;
     end_count = 0;
     for (int i = 0; i < WORDS_MAX; i++)
       accept_cycle[i] = 0;
@@ -1408,28 +1538,7 @@ module cortona_hdrc_tb;
     rng_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     if (rng_state == 0)
       rng_state = 1;
-
-    for (int i = 0; i < SCRIPT_MAX; i++)
-      script[i] = '0;
-    prefix = {"tests/cases/", test_name};
-    $readmemh({prefix, ".script.hex"}, script);
-    $readmemh({prefix, ".words.hex"}, words);
-    $readmemh({prefix, ".expected.hex"}, expected);
-    header = script[0];
-    if (header[127:120] != 8'(OP_HEADER) || header[95:64] != 32'h434F5254) begin
-      $display("BENCH FAIL: no case files for test '%s'", test_name);
-      $finish;
-    end
-    script_length = int'(header[63:32]);
-    watchdog_cycles = int'(header[31:0]);
-    header = script[1];
-    base_count = int'(header[95:64]);
-    residual_count = int'(header[63:32]);
-    data_count = int'(header[31:0]);
-    expect_count = int'(header[119:96]);
-    end_count = expect_count;
-    $display("test %s: %0d script steps, %0d base pixels, %0d residuals, seed %0d, period %.4f ns",
-             test_name, script_length, base_count, residual_count, seed, period_ns);
+    load_case(test_name);
 
     // power-on reset of both domains
     tick(12);
@@ -1444,21 +1553,20 @@ module cortona_hdrc_tb;
     ready_checks = 1'b1;
 
     run_script();
+    close_case(test_name);
 
-    if (figures_on) begin
-      close_frame();
-      $display("FIGURE pixels_per_cycle %.4f", ppc_worst);
-      $display("FIGURE latency_cycles %0d", latency_max);
-      $display("FIGURE max_latency_cycles %0d", latency_max);
-      check(frames_measured > 0 && ppc_worst >= 1.0,
-            $sformatf("pixels per cycle %.4f over %0d frames", ppc_worst, frames_measured));
-      check(latency_count > 0 && latency_max <= LATENCY_MAX,
-            $sformatf("latency %0d over %0d pixels", latency_max, latency_count));
+    // A second case may follow in the same run, after both resets
+    if ($value$plusargs("then=%s", next_name)) begin
+      request_reset(1'b1, 1'b0, 1'b0, 6);
+      request_reset(1'b0, 1'b0, 1'b0, 6);
+      wait_resets_done();
+      tick(4);
+      clear_case();
+      load_case(next_name);
+      run_script();
+      close_case(next_name);
     end
-    check(out_pos == end_count, $sformatf("%0d of %0d pixels delivered", out_pos, end_count));
-    check_latency();
-    $display("test %s: %0d checks, %0d pixels, latency %0d, %0d cycles", test_name, checks,
-             out_pos, latency_first, cyc);
+
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
     else
