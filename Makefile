@@ -15,11 +15,12 @@ OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
 ODB_PYTHON   := openroad -python -no_splash -exit
 KLAYOUT      := klayout -zz
 SIGNOFF_SDC  := /opt/signoff/sdc.tcl
-TCL_COMMON   := $(SCRIPTS)/load.tcl $(FUNC_SDC) $(SIGNOFF_SDC)
+TCL_COMMON   := $(SCRIPTS)/load.tcl $(FUNC_SDC) $(FUNC_SCAN_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC)
 KIT_VARS     := TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS FF_LIBS MACRO_LIBS SS_DRIVER_LIB \
                 FF_DRIVER_LIB DONT_USE_CELLS SCAN_ENABLE THREADS M8_RESISTANCE M9_RESISTANCE
 
 .PHONY: all synth floorplan place cts route gds eco check-floorplan check-floorplan-fault picture run-script clean-flow \
+        ir-estimate klayout-drc stream-out \
         FORCE
 .DELETE_ON_ERROR:
 
@@ -127,8 +128,13 @@ $(eval $(call stage,global_route,$(OUT)/5_1_global_route.odb, \
   $(ROUTE_VARS) $(KIT_VARS), \
   $(OPENROAD) $(SCRIPTS)/global_route.tcl))
 
+$(eval $(call stage,shift_hold,$(OUT)/5_1_shift_hold.odb, \
+  $(OUT)/5_1_global_route.odb $(SCRIPTS)/shift_hold.tcl $(TCL_COMMON), \
+  $(ROUTE_VARS) $(KIT_VARS), \
+  $(OPENROAD) $(SCRIPTS)/shift_hold.tcl))
+
 $(eval $(call stage,detail_route,$(OUT)/5_2_detail_route.odb, \
-  $(OUT)/5_1_global_route.odb $(SCRIPTS)/detail_route.tcl $(TCL_COMMON), \
+  $(OUT)/5_1_shift_hold.odb $(SCRIPTS)/detail_route.tcl $(TCL_COMMON), \
   $(ROUTE_VARS) $(KIT_VARS), \
   $(OPENROAD) $(SCRIPTS)/detail_route.tcl))
 
@@ -187,16 +193,52 @@ check-floorplan-fault:
 	@grep "FAIL macro" $(SCRATCH)/macro_moved.log
 	@echo "check_floorplan failed the moved macro, as it must"
 
-# The committed picture of the routed block
-PICTURE       ?= runs/layout.png
-PICTURE_DB    ?= $(OUT)/6_final.odb
-PICTURE_WIDTH ?= 600
+# The committed pictures of the routed block
+PICTURE        ?= runs/layout.png
+PICTURE_GRID   ?= runs/supply_grid.png
+PICTURE_DB     ?= $(OUT)/6_final.odb
+PICTURE_HEIGHT ?= 800
 
 picture:
-	QT_QPA_PLATFORM=offscreen PICTURE=$(PICTURE) PICTURE_DB=$(PICTURE_DB) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen PICTURE=$(PICTURE) PICTURE_DB=$(PICTURE_DB) PICTURE_HEIGHT=$(PICTURE_HEIGHT) \
 	  $(OPENROAD) $(SCRIPTS)/picture.tcl
 
+.PHONY: picture-grid
+picture-grid:
+	QT_QPA_PLATFORM=offscreen PICTURE=$(PICTURE_GRID) PICTURE_DB=$(PICTURE_DB) PICTURE_HEIGHT=$(PICTURE_HEIGHT) \
+	  $(OPENROAD) $(SCRIPTS)/picture_grid.tcl
+
 # Any OpenROAD script under the flow's settings, for inspection
+# Own static drop estimate of the grid settings on a placed database
+IR_DB     ?= $(OUT)/3_6_detail_place.odb
+IR_OUT    ?= build/ir_estimate
+IR_REGRID ?= 1
+IR_IDEAL  ?=
+
+ir-estimate:
+	@mkdir -p $(IR_OUT)
+	IR_DB=$(IR_DB) IR_OUT=$(IR_OUT) IR_REGRID=$(IR_REGRID) IR_IDEAL="$(IR_IDEAL)" \
+	  $(OPENROAD) $(SCRIPTS)/ir_estimate.tcl 2>&1 | tee $(IR_OUT)/ir_estimate.log
+
+# Whole-die run of the flow's KLayout deck. The deck reads the die as one
+# hierarchical tile, which takes hours at this size, so a run-time copy
+# reads it flat in small tiles on several threads.
+DRC_GDS     ?= $(OUT)/6_final.gds
+DRC_OUT     ?= build/klayout_drc
+DRC_TILE    ?= 20
+DRC_THREADS ?= 8
+
+klayout-drc:
+	@mkdir -p $(DRC_OUT)
+	sed -e 's/^deep\r*$$/# deep/' -e 's/^tiles(1000.um)\r*$$/tiles($(DRC_TILE).um)/' \
+	  -e 's/^threads(8)\r*$$/threads($(DRC_THREADS))/' $(PLATFORM_DIR)/drc/asap7.lydrc > $(DRC_OUT)/asap7_tiled.lydrc
+	$(KLAYOUT) -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(abspath $(DRC_OUT))/drc.lyrdb \
+	  -r $(DRC_OUT)/asap7_tiled.lydrc 2>&1 | tee $(DRC_OUT)/drc.log
+	python3 $(SCRIPTS)/drc_count.py $(DRC_OUT)/drc.lyrdb | tee $(DRC_OUT)/drc_count.txt
+
+stream-out:
+	$(KLAYOUT) -r $(SCRIPTS)/stream.py -rd out=$(OUT)
+
 run-script:
 	$(OPENROAD) $(SCRIPT)
 
@@ -205,3 +247,4 @@ clean-flow:
 
 FORCE:
 include tests/checks.mk
+include tests/views.mk

@@ -123,15 +123,26 @@ A core reset alone does the following, and nothing else:
   ready outputs fall after the first ``clk`` edge at which ``rst_n`` is
   low, and a transfer accepted on that edge is flushed with the rest;
 * completes an AXI4-Lite access that is in flight when it begins with
-  SLVERR. A register write then changes nothing, but a curve write
-  carried out in the cycle before the reset takes effect may already
-  have reached the idle bank;
+  SLVERR. A register write then changes nothing, but a curve write may
+  already have been carried out in the bank that was idle (see below);
 * puts both input streams into resynchronization (section 4.2), so
   that after the reset each stream is discarded up to its next ``tuser``.
 
 After a core reset the SoC must restart both sources at the same frame.
 The block cannot tell two frames apart, so a source that restarts later
 than the other pairs the wrong frames until the next core reset.
+
+A curve write answered with SLVERR because a core reset began leaves
+its entry unknown. The entry holds either the old or the new word, in
+the bank that STATUS.CURVE_BANK did not name before the reset. The reset
+returns the select to bank 0, so that bank stays idle if bank 0 was
+active, and becomes active at once if bank 1 was. After such a reset,
+software writes all 256 entries of bank 1 and commits with COEF and
+CURVE set, and the SoC restarts the sources once the commit has been
+answered. The first frame then reads bank 1, and bank 0 stays idle
+until a curve update has written it in full (section 4.3). Frames that
+start before the commit read bank 0, and their pixels are not defined
+when bank 1 was active before the reset.
 
 An AXI4-Lite reset alone drops the transfer in flight, returns the
 AXI4-Lite channels to idle and holds the ready outputs low while it
@@ -245,7 +256,8 @@ curve banks are exchanged and not copied. The curve select flips only on
 a curve commit. A curve update writes all 256 entries of the idle bank,
 and a bank that was never written holds unknown values. The memories keep
 their contents through both resets, so a bank may be committed again
-without rewriting it.
+without rewriting it, except after a core reset that refused a curve
+write (section 3.2).
 
 The active coefficient registers are clocked through clock gates whose
 enable is the swap pulse or the core reset. With ``PIECES`` = 2 the swap
@@ -632,24 +644,83 @@ so M5 to M7 pass over them.
 8.3 Power grid
 --------------
 
-Signals use M1 to M7. The grid has rails on M1 and M2 along the rows,
-straps on M5 and M6 at a 5.4 um pitch, and the main mesh on M8 and M9 at
-a 21.6 um pitch, whose straps are the block's supply pins. M7 carries
-only the via stacks from M5 to M8. Over each macro, M5 straps at a
-2.16 um pitch join the macro's M4 supply pins to the grid. Tap cells
-stand every 25 um. The static drop must stay within 2% per rail at SS.
+The static drop must stay within 2% per rail at SS, which is 12.6 mV at
+0.63 V. Run 04 drew 50.1 mW at SS, and sign-off adds 3 mW to each SRAM,
+so the block draws about 62 mW, or 99 mA on each rail, over 22,476 um2 of
+core. That is 4.4 uA/um2 on average, and an SRAM draws several times as
+much over its own area. The grid is sized for 80 mW, which leaves room
+for the hold buffers and repairs of later passes.
+
+The kit gives the rails 70 ohm/um (M1) and 46 ohm/um (M2) and each cut of
+V1 to V3 17.2 ohm, so most of the drop lies in the rails and in the
+single-cut stacks from the rails to M5 (runs, record 06). The pitch of the
+M5 straps sets both the rail length between two stacks and the current of
+each stack, and it is therefore the densest. Each layer joins only the
+next one, so that no via stack leaves a landing on M6 or M7 wider than the
+straps that meet there. The table lists the grid.
+
+=====  ======================  ===========  ==========================
+Layer  Width and spacing (um)  Pitch (um)   Use
+=====  ======================  ===========  ==========================
+M1     0.018                   0.27 (rows)  Rails of the cells
+M2     0.018                   0.27 (rows)  Rails, joined to M1
+M5     0.120, 0.072            2.16         Vertical straps
+M6     0.288, 0.096            2.7          Horizontal straps
+M7     0.544, 0.100            5.4          Vertical straps
+M8     1.6, 1.0                10.8         Mesh, supply pins
+M9     1.6, 1.0                20.871       Mesh, supply pins
+=====  ======================  ===========  ==========================
+
+The M9 pitch is a sixth of the die's width, so that the straps of four
+abutted instances continue at one pitch, and the chip's grid lands on
+them. M8 and M9 carry only the supplies. Over each SRAM, M5 straps at a
+2.16 um pitch join the macro's M4 supply pins, and M6 and M7 straps of
+0.544 um at a 2.7 um pitch carry its current up to M8. Tap cells stand
+every 25 um.
+
+The flow's own estimate (``make ir-estimate``) scales the timer's
+instance power to the sign-off figure and solves each rail fed over the
+M9 straps. It read this grid at 1.15% on VDD and 1.13% on VSS at 50.1 mW
+(record 06), and the grid of run 04 at 7.68%, which sign-off read at
+5.78%. The drop grows in proportion to the current, so by the estimate
+the grid holds 2% up to about 100 mW, and at 80 mW it reads 1.5%.
 
 8.4 Clock trees
 ---------------
 
 The core clock tree starts from the ``clk`` pin at the north centre, and
 the ``axil_clk`` tree from its pin east of it. Their insertion delays must
-stay within 350 ps and 420 ps, and the skew of each within 80 ps. Every
-path between the domains is timed within one core period, so the tree
-with the smaller mean latency is delayed at its root until the two means
-agree within 10 ps. Each SRAM clock pin hangs on the nearest leaf net of
-its own register tree, so that the macro is clocked with the registers
-it exchanges data with.
+stay within 350 ps and 420 ps at SS, and the skew of each within 80 ps.
+Every path between the domains is timed within one core period, so the
+tree with the smaller mean latency is delayed at its root until the two
+means agree within 4 ps at SS. Each SRAM clock pin hangs on the nearest leaf
+net of its own register tree, so that the macro is clocked with the
+registers it exchanges data with.
+
+The delay at the root of the ``axil_clk`` tree is a chain of small
+buffers, unlike the large buffers and long wires of the ``clk`` tree, so
+the two trees need not scale alike between corners. The hold uncertainty
+between the clocks is the ordinary 8 ps with the 30 ps at the pins
+added, and the timer applies it to the crossings in place of the 8 ps,
+not on top of it. The table derives the budget for the mean insertion
+delay of the ``axil_clk`` registers less that of the ``clk`` registers,
+which holds at SS, TT and FF.
+
+=========================================  ======
+Item                                       Hold
+=========================================  ======
+Uncertainty between the clocks             38 ps
+Edges apart at the pins                    30 ps
+Ordinary hold uncertainty                  8 ps
+Budget for the difference of the trees     0 ps
+=========================================  ======
+
+The constraints thus set no margin aside for the difference. The timer
+still sees it, because the clocks are propagated at every corner, and it
+shows in the hold slack of the crossings. A difference beyond the budget
+needs an allowance of the same size added to the uncertainty between the
+clocks, or a delay at the ``axil_clk`` root that scales like the ``clk``
+tree.
 
 Cells use LVT, with SLVT on at most 25% of cells for the SoC's standby
 leakage.

@@ -8,6 +8,7 @@
 export DESIGN          ?= cortona_hdrc
 export DESIGN_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export FUNC_SDC        ?= constraints/cortona_hdrc_func.sdc
+export FUNC_SCAN_SDC   ?= constraints/cortona_hdrc_func_scan.sdc
 export SHIFT_SDC       ?= constraints/cortona_hdrc_shift.sdc
 export OUT             ?= build/$(DESIGN)
 export THREADS         ?= 8
@@ -41,11 +42,13 @@ corner_libs = $(foreach vt,$(2),\
 export CELL_VT         := LVT SLVT
 export SS_LIBS         := $(call corner_libs,SS,$(CELL_VT))
 export FF_LIBS         := $(call corner_libs,FF,$(CELL_VT))
+export TT_LIBS         := $(call corner_libs,TT,$(CELL_VT))
 
 # The input driver of the constraints is an RVT buffer, which is read for its
 # timing only and never placed.
 export SS_DRIVER_LIB   := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 export FF_DRIVER_LIB   := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export TT_DRIVER_LIB   := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 # Small and scanless cells are kept out of every stage
 export DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
@@ -128,32 +131,52 @@ export TAP_DISTANCE    := 25
 export RAIL_WIDTH      := 0.018
 export M5_WIDTH        := 0.12
 export M5_SPACING      := 0.072
-export M5_PITCH        := 5.4
+export M5_PITCH        := 2.16
 export M5_OFFSET       := 0.300
 export M6_WIDTH        := 0.288
 export M6_SPACING      := 0.096
-export M6_PITCH        := 5.4
+export M6_PITCH        := 2.7
 export M6_OFFSET       := 0.513
+export M7_WIDTH        := 0.544
+export M7_SPACING      := 0.1
+export M7_PITCH        := 5.4
+export M7_OFFSET       := 1.0
 export M8_WIDTH        := 1.6
 export M8_SPACING      := 1.0
-export M8_PITCH        := 21.6
+export M8_PITCH        := 10.8
 export M8_OFFSET       := 2.1
 export M9_WIDTH        := 1.6
 export M9_SPACING      := 1.0
-export M9_PITCH        := 21.6
+export M9_PITCH        := 20.871
 export M9_OFFSET       := 3.6
-export M5_M8_CUT_PITCH := 0.078
+export M6_M7_CUT_PITCH := 0.078
+export M7_M8_CUT_PITCH := 0.078
+export M8_M9_CUT_PITCH := 0.114
 export SRAM_M5_PITCH   := 2.16
 export SRAM_M5_OFFSET  := 1.0
-export M8_M9_CUT_PITCH := 0.114
+export SRAM_M6_WIDTH   := 0.544
+export SRAM_M6_SPACING := 0.5
+export SRAM_M6_PITCH   := 2.7
+export SRAM_M6_OFFSET  := 0.5
+export SRAM_M7_WIDTH   := 0.544
+export SRAM_M7_SPACING := 0.5
+export SRAM_M7_PITCH   := 2.7
+export SRAM_M7_OFFSET  := 0.5
 export M8_RESISTANCE   := 8.4e-3
 export M9_RESISTANCE   := 8.9e-3
 
 TAP_VARS               := TAP_CELL TAP_DISTANCE MACRO_HALO
 PDN_VARS               := RAIL_WIDTH M5_WIDTH M5_SPACING M5_PITCH M5_OFFSET M6_WIDTH M6_SPACING \
-                          M6_PITCH M6_OFFSET M8_WIDTH M8_SPACING M8_PITCH M8_OFFSET M9_WIDTH \
-                          M9_SPACING M9_PITCH M9_OFFSET M5_M8_CUT_PITCH M8_M9_CUT_PITCH SRAM_M5_PITCH \
-                          SRAM_M5_OFFSET MACRO_HALO
+                          M6_PITCH M6_OFFSET M7_WIDTH M7_SPACING M7_PITCH M7_OFFSET M8_WIDTH \
+                          M8_SPACING M8_PITCH M8_OFFSET M9_WIDTH M9_SPACING M9_PITCH M9_OFFSET \
+                          M6_M7_CUT_PITCH M7_M8_CUT_PITCH M8_M9_CUT_PITCH SRAM_M5_PITCH \
+                          SRAM_M5_OFFSET SRAM_M6_WIDTH SRAM_M6_SPACING SRAM_M6_PITCH SRAM_M6_OFFSET \
+                          SRAM_M7_WIDTH SRAM_M7_SPACING SRAM_M7_PITCH SRAM_M7_OFFSET MACRO_HALO
+
+# Own static drop estimate on a placed database (make ir-estimate)
+export IR_POWER_MW     := 50.1
+export IR_MACRO_MW     := 3.0
+export IR_SUPPLY       := 0.63
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -175,10 +198,13 @@ export PLACE_DENSITY   := 0.62
 export PLACE_PAD       := 1
 export SETUP_MARGIN_PS := 0
 export HOLD_MARGIN_PS  := 5
+export SLEW_MARGIN_PCT := 10
+export CAP_MARGIN_PCT  := 10
 export REPORT_PATHS    := 20
 
 PLACE_VARS             := PLACE_DENSITY PLACE_PAD DONT_USE_CELLS
-REPAIR_VARS            := SETUP_MARGIN_PS DONT_USE_CELLS SLVT_MAX_PCT TIE_HI TIE_LO
+REPAIR_VARS            := SETUP_MARGIN_PS DONT_USE_CELLS SLVT_MAX_PCT TIE_HI TIE_LO SLEW_MARGIN_PCT \
+                          CAP_MARGIN_PCT
 REPORT_VARS            := REPORT_PATHS SLVT_MAX_PCT
 
 # ----------------------------------------------------------------------------
@@ -187,8 +213,8 @@ REPORT_VARS            := REPORT_PATHS SLVT_MAX_PCT
 export CTS_WIRE_LAYER  := M5
 export CTS_BUFFERS     := BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
-export CTS_DELAY_CELL  := BUFx4_ASAP7_75t_L
-export CTS_BALANCE_PS  := 10
+export CTS_DELAY_CELL  := BUFx2_ASAP7_75t_SL
+export CTS_BALANCE_PS  := 4
 
 CTS_VARS               := CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_DELAY_CELL CTS_BALANCE_PS \
                           SETUP_MARGIN_PS HOLD_MARGIN_PS DONT_USE_CELLS PLACE_PAD
@@ -200,9 +226,11 @@ export SIGNAL_LAYERS   := M1-M7
 export CLOCK_LAYERS    := M4-M7
 export ROUTE_ADJUST    := 0.25
 export DRT_ITERATIONS  := 64
+export DRT_THREADS     := 12
 
 ROUTE_VARS             := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUST DRT_ITERATIONS SETUP_MARGIN_PS \
-                          HOLD_MARGIN_PS PLACE_PAD DONT_USE_CELLS
+                          HOLD_MARGIN_PS PLACE_PAD DONT_USE_CELLS SLEW_MARGIN_PCT CAP_MARGIN_PCT \
+                          DRT_THREADS
 
 # ----------------------------------------------------------------------------
 # ECO on the routed block

@@ -1,7 +1,7 @@
 # Cortona-HDRC sign-off limits, from the specification
 kind = "block"
 kit  = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 placed cells
+cells = 100000                  # ceiling: planned 50,000, trial synthesis 62,054 at PIECES = 2
 
 [limits]
 ir_drop_pct = 2.0               # static drop per rail
@@ -96,3 +96,14 @@ min    = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 24
+
+# Outline, fixed at RTL freeze: 122.418 x 183.600 um of core at 52%, 2:3
+[[goal]]
+figure = "die_area_um2"
+max    = 23533              # die 125.226 x 187.920 um
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 0.66
+max    = 0.67

@@ -4,8 +4,7 @@
 # Included by the Makefile, after the flow's settings and stages.
 
 SIGNOFF_CONFIG := signoff/cortona_hdrc.toml
-FUNC_SCAN_SDC  := constraints/cortona_hdrc_func_scan.sdc
-CI_PLACED      := $(OUT)/3_6_detail_place.odb
+CI_PLACED      := $(OUT)/3_3_scan_stitch.odb
 CI_CHECKS      := model-test bench-check reset-check place-check early-check floorplan-check
 
 .PHONY: test signoff $(CI_CHECKS) scan-flush layout-check
@@ -30,7 +29,7 @@ reset-check:
 # endpoints without stopping, so its log is read for both.
 place-check: $(CI_PLACED)
 	@mkdir -p $(OUT)/reports
-	CHECK_DB=$(CI_PLACED) FUNC_SCAN_SDC=$(FUNC_SCAN_SDC) \
+	CHECK_DB=$(CI_PLACED) CHECK_LEGALIZE=1 \
 	  $(OPENROAD) $(SCRIPTS)/check_place.tcl 2>&1 | tee $(OUT)/reports/check_place.txt
 	@if grep -E "not found|unconstrained endpoints|CHECK FAIL" $(OUT)/reports/check_place.txt; then \
 	  echo "place-check: the placed block breaks its constraints, macros or supplies"; exit 1; fi
@@ -75,6 +74,23 @@ clock-check-fault:
 	@sed -n "/^clk /,/^axil_clk /s/^  latest at //p" $(OWN_CHECKS)/clock_delayed.log \
 	  | grep -x -F -f $(OWN_CHECKS)/clock_delayed.pins
 	@echo "the clock check failed the delayed leaf, as it must"
+
+# Four delay buffers at the axil_clk pin must fail the balance at every corner
+.PHONY: clock-check-balance-fault
+clock-check-balance-fault:
+	@mkdir -p $(OWN_CHECKS)
+	CHECK_DB=$(FINAL_DB) FAULT_DB=$(OWN_CHECKS)/clock_unbalanced.odb FAULT_CLOCK=axil_clk FAULT_BUFFERS=4 \
+	  $(OPENROAD) tests/clock_tree/root_fault.tcl
+	@if CHECK_DB=$(OWN_CHECKS)/clock_unbalanced.odb $(OPENROAD) tests/clock_tree/check_clock_tree.tcl \
+	      > $(OWN_CHECKS)/clock_unbalanced.log 2>&1; then \
+	  cat $(OWN_CHECKS)/clock_unbalanced.log; echo "the clock check passed a delayed axil_clk pin"; exit 1; \
+	fi
+	@sed -n "/^Mean insertion/,/^$$/p" $(OWN_CHECKS)/clock_unbalanced.log
+	@for corner in SS TT FF; do \
+	  grep "^CLOCK CHECK FAIL: axil_clk minus clk mean insertion is [0-9.]* ps at $$corner," \
+	    $(OWN_CHECKS)/clock_unbalanced.log || exit 1; \
+	done
+	@echo "the clock check failed the delayed axil_clk pin at every corner, as it must"
 
 scan-flush:
 	python3 tests/scan_flush/flush.py $(FINAL_NETLIST) --out $(OWN_CHECKS)/scan_flush
@@ -122,7 +138,7 @@ test:
 
 # The whole block from a clean checkout, the command, then the own checks,
 # which run whatever the command's verdict
-OWN_LAYOUT_CHECKS := clock-check clock-check-fault scan-flush scan-flush-fault layout-check \
+OWN_LAYOUT_CHECKS := clock-check clock-check-fault clock-check-balance-fault scan-flush scan-flush-fault layout-check \
                      layout-check-fault reset-check
 
 signoff: $(OUT)/6_final.gds

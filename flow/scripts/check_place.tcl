@@ -51,6 +51,13 @@ if {[llength $macros] != 4} {
   fail "[llength $macros] macros placed, 4 expected"
 }
 
+# A globally placed block is legalized in this session only, so that its
+# cells sit on the rails that the supply checks below trace
+if {[info exists ::env(CHECK_LEGALIZE)] && $::env(CHECK_LEGALIZE)} {
+  set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+  detailed_placement
+}
+
 # Every supply pin on a supply net
 set open_supplies 0
 foreach inst [$block getInsts] {

@@ -121,11 +121,13 @@ set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement
 estimate_parasitics -placement
 
+report_hold_classes $::env(OUT)/reports/4_cts_hold_before.txt ff
 repair_timing -setup -hold \
   -setup_margin $::env(SETUP_MARGIN_PS) \
   -hold_margin  $::env(HOLD_MARGIN_PS) \
   -repair_tns 100 \
   -verbose
+move_scan_in_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -4,8 +4,18 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
-load_design 5_1_global_route
+load_design 5_1_shift_hold
 
+# Functional timing after the shift-mode hold repair
+estimate_parasitics -global_routing
+set report $::env(OUT)/reports/5_detail_route.txt
+report_wns -max > $report
+report_tns -max >> $report
+report_wns -min >> $report
+report_tns -min >> $report
+
+# The router alone runs on more threads than the other stages
+set_thread_count $::env(DRT_THREADS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route \
   -droute_end_iter      $::env(DRT_ITERATIONS) \

@@ -11,9 +11,13 @@ write_def     $::env(OUT)/6_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(OUT)/6_final.v
 write_db      $::env(OUT)/6_final.odb.tmp
 
+# The kit has one extraction rule set, which is read into each corner
+# separately so that neither corner is timed without its parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT)/6_final.spef
+read_spef -corner ss $::env(OUT)/6_final.spef
+read_spef -corner ff $::env(OUT)/6_final.spef
 
 set report $::env(OUT)/reports/6_final.txt
 report_wns -max > $report

@@ -17,6 +17,7 @@ estimate_parasitics -global_routing
 
 # Repair on the routed estimate, then route again what the repair moved
 global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
 repair_timing -setup -hold \
   -setup_margin $::env(SETUP_MARGIN_PS) \
   -hold_margin  $::env(HOLD_MARGIN_PS) \

@@ -2,8 +2,10 @@
 # repair_design.tcl -- port buffers, slew, capacitance and fanout
 # ============================================================================
 
+# Shift mode leaves every input live, scan_en among them, so that each port
+# gets its buffer and the scan enable tree gets repaired
 source $::env(FLOW_DIR)/scripts/load.tcl
-load_design 3_3_scan_stitch
+load_design 3_3_scan_stitch shift
 
 # Ties, one beside each load
 foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
@@ -15,7 +17,7 @@ foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
 
 report_floating_nets -verbose
 save_design 3_4_repair_design

@@ -1,135 +1,108 @@
 # ============================================================================
-# check_clock_tree.tcl -- insertion delay and skew of each clock at SS
+# check_clock_tree.tcl -- clock tree insertion, skew and balance by corner
 # ============================================================================
 
-source $::env(FLOW_DIR)/scripts/load.tcl
-
-# Limits in ps
+# Limits in ps. Insertion and skew hold at SS, the balance at every corner.
+# The hold uncertainty between the clocks leaves the balance no margin.
 set insertion_limit [dict create clk 350 axil_clk 420]
 set skew_limit      80
+set balance_budget  0
 
-proc fail {message} {
-  puts "CLOCK CHECK FAIL: $message"
-  exit 1
-}
+set corners  {ss tt ff}
+set failures {}
+set reported 0
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : ""}]
 if {![file isfile $database]} {
-  fail "no database '$database'"
+  puts "CLOCK CHECK FAIL: no database '$database'"
+  exit 1
 }
 
 # ----------------------------------------------------------------------------
-# Libraries and design, SS only
+# One session per corner
 # ----------------------------------------------------------------------------
-source [file join [file dirname [info script]] read_ss.tcl]
-read_db $database
-read_rc
+# Each corner is timed in its own session with its own libraries alone, as
+# at sign-off. A session prints one table and ends on its DONE line.
+set session [file join [file dirname [file normalize [info script]]] clock_corner.tcl]
+set figures [dict create]
+foreach corner $corners {
+  set label [string toupper $corner]
+  set ::env(CHECK_CORNER) $corner
+  set status [catch {
+    exec openroad -no_init -no_splash -exit -threads [thread_count] $session 2>@1
+  } output]
+  puts $output
+  puts ""
 
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-# The global routes stay in the router's memory and are not always read
-# back with a database, so the placement estimate is the fallback.
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-if {$spef ne ""} {
-  if {![file exists $spef]} {
-    fail "no parasitics file $spef"
+  set done 0
+  foreach line [split $output \n] {
+    if {[string match "CLOCK CHECK FAIL: *" $line]} {
+      incr reported
+    } elseif {[regexp {^(\S+) +(registers|srams|all) +(\d+)((?: +-?[0-9]+\.[0-9]+){4})$} $line \
+                 -> clock group count values]} {
+      lassign $values mean earliest latest skew
+      dict set figures $label $clock $group [dict create count $count mean $mean latest $latest skew $skew]
+    } elseif {$line eq "CLOCK CORNER DONE $label"} {
+      set done 1
+    }
   }
-  read_spef -corner ss $spef
-  set parasitics "SPEF $spef"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set parasitics "global routing estimate"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
+  if {$status || !$done} {
+    lappend failures "the session at $label did not finish"
+  }
 }
 
 # ----------------------------------------------------------------------------
-# Constraints
+# Limits
 # ----------------------------------------------------------------------------
-# Insertion delay is the bare tree's, so the OCV derates are taken off
-set ::clock_tree_built 1
-source $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-unset_timing_derate
-
-# ----------------------------------------------------------------------------
-# Arrivals at the sinks
-# ----------------------------------------------------------------------------
-# Every register and SRAM clock pin is a sink. The latest rising arrival at
-# each is its latency, as every sink captures on the rising edge.
-set sinks [all_registers -clock_pins]
-if {![llength $sinks]} {
-  fail "no register or SRAM clock pins in $database"
+# Insertion and skew count every sink of the tree, SRAMs included. The
+# balance compares the registers' mean insertion, as the port budgets do.
+foreach label [lmap corner $corners {string toupper $corner}] {
+  if {![dict exists $figures $label]} continue
+  foreach clock [dict keys [dict get $figures $label]] {
+    if {![dict exists $insertion_limit $clock]} {
+      lappend failures "$clock reaches sinks at $label and has no limit"
+    }
+  }
+  foreach clock [dict keys $insertion_limit] {
+    if {![dict exists $figures $label $clock all] || ![dict exists $figures $label $clock registers]} {
+      lappend failures "$clock reaches no register at $label"
+      continue
+    }
+    if {$label ne "SS"} continue
+    set latest [dict get $figures $label $clock all latest]
+    set skew   [dict get $figures $label $clock all skew]
+    set limit  [dict get $insertion_limit $clock]
+    if {$latest > $limit} {
+      lappend failures [format "%s insertion delay %.2f ps at SS is over %d ps" $clock $latest $limit]
+    }
+    if {$skew > $skew_limit} {
+      lappend failures [format "%s skew %.2f ps at SS is over %d ps" $clock $skew $skew_limit]
+    }
+  }
 }
 
-set unclocked {}
-set unreached {}
-set arrivals [dict create]
-foreach pin $sinks {
-  set clocks [get_property $pin clocks]
-  if {![llength $clocks]} {
-    lappend unclocked [get_full_name $pin]
+puts "Mean insertion at the registers"
+puts [format "%-7s %12s %14s %16s %10s" corner "clk ps" "axil_clk ps" "difference ps" "budget ps"]
+foreach label [lmap corner $corners {string toupper $corner}] {
+  if {![dict exists $figures $label clk registers] || ![dict exists $figures $label axil_clk registers]} {
+    puts [format "%-7s %12s %14s %16s %10d" $label -- -- -- $balance_budget]
     continue
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    lappend unreached [get_full_name $pin]
-    continue
-  }
-  foreach clock $clocks {
-    dict lappend arrivals [get_name $clock] [list $arrival [get_full_name $pin]]
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Table
-# ----------------------------------------------------------------------------
-puts "Clock tree at SS, $parasitics, [file tail $database]"
-puts [format "%-10s %7s %11s %11s %13s %9s %11s %9s" \
-  clock sinks "earliest ps" "latest ps" "insertion ps" "limit ps" "skew ps" "limit ps"]
-
-set failures {}
-foreach clock [dict keys $insertion_limit] {
-  if {![dict exists $arrivals $clock]} {
-    lappend failures "$clock reaches no sink"
-    puts [format "%-10s %7d" $clock 0]
-    continue
-  }
-  set ranked [lsort -real -index 0 [dict get $arrivals $clock]]
-  lassign [lindex $ranked 0] earliest earliest_pin
-  lassign [lindex $ranked end] latest latest_pin
-  set skew [expr {$latest - $earliest}]
-  set limit [dict get $insertion_limit $clock]
-  puts [format "%-10s %7d %11.1f %11.1f %13.1f %9.1f %11.1f %9.1f" \
-    $clock [llength $ranked] $earliest $latest $latest $limit $skew $skew_limit]
-  puts "  earliest at $earliest_pin"
-  puts "  latest at $latest_pin"
-  if {$latest > $limit} {
-    lappend failures [format "%s insertion delay %.1f ps is over %d ps" $clock $latest $limit]
-  }
-  if {$skew > $skew_limit} {
-    lappend failures [format "%s skew %.1f ps is over %d ps" $clock $skew $skew_limit]
+  set core [dict get $figures $label clk registers mean]
+  set axil [dict get $figures $label axil_clk registers mean]
+  set difference [expr {$axil - $core}]
+  puts [format "%-7s %12.2f %14.2f %16.2f %10d" $label $core $axil $difference $balance_budget]
+  if {abs($difference) > $balance_budget} {
+    lappend failures [format "axil_clk minus clk mean insertion is %.2f ps at %s, outside %d ps" \
+      $difference $label $balance_budget]
   }
 }
-
-foreach clock [dict keys $arrivals] {
-  if {![dict exists $insertion_limit $clock]} {
-    lappend failures "$clock reaches [llength [dict get $arrivals $clock]] sinks and has no limit"
-  }
-}
-if {[llength $unclocked]} {
-  lappend failures "[llength $unclocked] sinks have no clock, first [lindex $unclocked 0]"
-}
-if {[llength $unreached]} {
-  lappend failures "[llength $unreached] sinks have no arrival, first [lindex $unreached 0]"
-}
+puts ""
 
 foreach failure $failures {
   puts "CLOCK CHECK FAIL: $failure"
 }
-if {[llength $failures]} {
+if {$reported || [llength $failures]} {
   exit 1
 }
 puts "CLOCK CHECK PASS"

@@ -4,7 +4,8 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 
-source [file join [file dirname [info script]] read_ss.tcl]
+source [file join [file dirname [info script]] read_corner.tcl]
+read_corner ss
 read_db $::env(CHECK_DB)
 
 # Leaf net of the tree with the most register clock pins

@@ -1,0 +1,224 @@
+.. ==========================================================================
+.. integration.rst -- integration notes for the cortona_hdrc macro
+.. ==========================================================================
+
+===============================
+Cortona-HDRC Integration Notes
+===============================
+
+1. Design
+=========
+
+``cortona_hdrc`` is a hard macro of 125.226 x 187.920 um on the ASAP7
+kit, with a core of 122.418 x 183.600 um (Cortona-HDRC HDR Composer and
+Tone Mapper, section 8.1). Four instances stand in a row and hand the
+320-bit pass-through bus from west to east by abutment. Signals use M1
+to M7, and the supplies are pins on the M9 straps of the block's mesh.
+
+Every measured figure below names the run that gave it, as listed in
+the run table. Run 04 is the last whole sign-off run.
+
+2. Views
+========
+
+2.1 Contents
+------------
+
+``make views`` writes the views of the routed block into
+``build/cortona_hdrc/views``, and ``make signoff`` builds them as well.
+The LEF abstract and the three Liberty models are committed under
+``views/`` by ``make views-commit``, and the top reads those copies. The
+table below lists the views.
+
+===========================  ==============================================================
+View                         Contents
+===========================  ==============================================================
+``cortona_hdrc.gds``         Layout, a copy of the flow's final GDS
+``cortona_hdrc.lef``         Abstract from ``write_abstract_lef``, obstructions on M1 to M7
+``cortona_hdrc.v``           Final netlist, scan chains and clock trees included
+``cortona_hdrc_ss.lib``      Timing model at SS from ``write_timing_model``
+``cortona_hdrc_tt.lib``      Timing model at TT
+``cortona_hdrc_ff.lib``      Timing model at FF
+``cortona_hdrc_*.spef``      Extracted parasitics, one file for each of SS, TT and FF
+``cortona_hdrc_func.sdc``    ``func`` constraints with every value resolved
+``cortona_hdrc_shift.sdc``   ``shift`` constraints with every value resolved
+===========================  ==============================================================
+
+Each Liberty model is written in a session that loads its own corner
+only, because with several corners loaded the timer gives the fast model
+the slow corner's clock-to-output. The models follow the ``func``
+constraints with ``scan_en`` left free, so they hold the shift paths as
+well. They leave out the input drivers and output loads of the
+constraints, which the top supplies. The kit has one extraction rule
+set, so the three SPEF files hold the same extraction. The SDC files give
+each port delay as a number, counted from the register clock pin that
+the mean clock arrival chose, and read no other file.
+
+2.2 Rebuilding
+--------------
+
+The views are written from the routed database, netlist and GDS as they
+stand, and ``make views`` runs no stage of the flow. A view is written
+again when its inputs or the settings it reads change. After a new pass,
+``make gds`` is followed by ``make views`` and ``make views-commit``.
+
+3. Pins
+=======
+
+3.1 Signal pins
+---------------
+
+The signal pins are placed by edge as the table below shows. Each pin is
+0.4 um long from the die edge, as wide as the minimum width of its
+layer, and centred on a routing track. The LEF abstract gives every
+position.
+
+=====  ===========================================================  ======  ===============================
+Edge   Ports                                                        Layer   Placement
+=====  ===========================================================  ======  ===============================
+West   ``pt_in``                                                    M4, M6  Even over the core height, bit
+                                                                            0 lowest, even bits on M4 and
+                                                                            odd bits on M6
+East   ``pt_out``                                                   M4, M6  At the height and on the layer
+                                                                            of the ``pt_in`` bit of the
+                                                                            same index
+North  ``s_el_*``, ``rst_n``                                        M5      West of the centre
+North  ``clk``                                                      M5      Centre of the core
+North  ``s_bl_*``, ``axil_clk``, ``axil_rst_n``, ``s_axil_*``,      M5      East of the centre, in this
+       ``scan_en``, ``scan_in``                                             order
+South  ``m_px_*``, ``scan_out``                                     M5      Even over the core width
+=====  ===========================================================  ======  ===============================
+
+3.2 Abutment
+------------
+
+The four instances stand side by side, unmirrored, one die width
+(125.226 um) apart. Each ``pt_out`` pin then meets the ``pt_in`` pin of
+the same bit of the east neighbour at the common edge, at the same
+height, on the same layer and with the same size, so the bus needs no
+routing between instances. The ``pt_in`` pins of the western instance
+and the ``pt_out`` pins of the eastern one are routed at the top.
+
+The path from the ``pt_out`` register of one instance to the ``pt_in``
+register of the next must fit in 816.7 ps, the period less the setup
+uncertainty, and each instance takes 408 ps of it (section 5). The clock
+skew allowed between the ``clk`` pins of neighbouring instances is given
+in section X.
+
+3.3 Supply pins
+---------------
+
+VDD and VSS are pins on the straps of the M9 mesh, which run from north
+to south. The chip's mesh lands on these straps. Each strap is 1.6 um
+wide, the two straps of a pair are 1.0 um apart, the pairs repeat every
+20.871 um, and the centre of the first strap lies 3.6 um from the west
+core edge (the flow's ``M9_WIDTH``, ``M9_SPACING``, ``M9_PITCH`` and
+``M9_OFFSET``). These settings belong to the grid that is being reworked.
+
+The block's own share of the static drop, from its M9 pins to the cells
+at SS in ``func``, is to come from the first whole sign-off run on the
+reworked grid. On the grid of run 04 it was 5.78% on VDD and 5.64% on
+VSS, against the specification's 2% per rail.
+
+4. Clocks and resets
+====================
+
+``clk`` runs at 1.188 GHz (841.7 ps). The SoC divides it by two onto
+``axil_clk``, and each rising edge of ``axil_clk`` must lie within 30 ps
+of the coincident rising edge of ``clk`` at the pins. The constraints add
+the 30 ps to the uncertainty between the clocks, so the block's timing
+holds only while the SoC keeps to it. In ``shift`` both pins carry the
+200 MHz shift clock.
+
+The block's own trees reached its registers with the insertion delays
+and skews below at SS in run 04 (``make clock-check``). The Liberty
+models include them.
+
+============  =================  ==========  =======  ======
+Clock         Insertion delay    Limit       Skew     Limit
+============  =================  ==========  =======  ======
+``clk``       262.8 ps           350 ps      33.2 ps  80 ps
+``axil_clk``  268.1 ps           420 ps      11.9 ps  80 ps
+============  =================  ==========  =======  ======
+
+Both resets are active low and synchronous, and both pins are sampled on
+``axil_clk``. ``rst_n`` resets the core and must stay low for at least
+two ``clk`` cycles. ``axil_rst_n`` resets the AXI4-Lite port alone. After
+a core reset the SoC restarts both input sources at the same frame. When
+the core reset refused a curve write, the sources restart only once
+software has rewritten the curve bank 1 and committed it (Cortona-HDRC
+HDR Composer and Tone Mapper, section 3.2).
+
+5. Port budgets
+===============
+
+Each external delay is counted from the mean clock arrival at the
+block's registers. The SoC's part of a path must fit in the external
+delay, and the block keeps the period less the setup uncertainty and
+the external delay. The smallest external delay is 0 ps on every port,
+and the SoC's paths must not undercut it.
+The constraints drive every input by BUFx2_ASAP7_75t_R and load
+``pt_out`` with 2 fF and every other output with 4 fF. The table below
+gives the budgets of the ``func`` and ``shift`` constraints, which the
+sign-off configuration checks.
+
+========================================  ============  ===========  ============  ===========
+Ports                                     Clock         func (ps)    shift (ps)    Block, func
+========================================  ============  ===========  ============  ===========
+``pt_in``, ``pt_out``                     ``clk``       408          408           408.7 ps
+``s_bl_*``, ``s_el_*``, both directions   ``clk``       420          420           396.7 ps
+``m_px_*``, both directions               ``clk``       380          380           436.7 ps
+``rst_n``                                 ``clk``       420          420           366.7 ps
+``s_axil_*``, ``axil_rst_n``              ``axil_clk``  760          760           898.4 ps
+``scan_in``                               ``clk``       420          1000          396.7 ps
+``scan_out``                              ``clk``       380          1000          436.7 ps
+``scan_en``                               ``clk``       held at 0    1000          --
+========================================  ============  ===========  ============  ===========
+
+``rst_n`` is sampled on ``axil_clk``, so its path inside the block takes
+the uncertainty between the clocks. In run 04 every setup budget was met
+at SS and FF, with +4.5 ps on the worst path of the block. Hold missed
+by 43.6 ps at SS and 32.3 ps at FF, worst from ``scan_in[12]``.
+
+6. Scan
+=======
+
+Every flip-flop is on one of 16 chains, and chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. The chains are stitched after
+placement by location, in strips of eight rows walked from north to
+south. ``scan_en`` high shifts the chains, and every clock gate opens on
+it. Shift runs at 200 MHz on both clock pins, with 1.0 ns outside on
+each scan port. In ``func``, ``scan_en`` must be held at 0.
+
+The length of each chain is listed by the scan flush of the routed
+netlist (``make scan-flush``), which was not recorded for run 04.
+
+7. Estimates and open points
+============================
+
+7.1 Estimates
+-------------
+
+The kit gives only typical views of the four SRAM macros. The timing at
+SS and FF of every path into or out of a macro rests on those views,
+with a derate of 10%, and is an estimate. So are the power of 50.1 mW at
+SS on the workload (run 04) and the static drop, which counts each macro
+at 3 mW.
+
+7.2 Not checked
+---------------
+
+The following was not checked, or failed, in run 04:
+
+* The views. Run 04 predates them, so neither the comparison of the
+  Liberty models with the netlist (``make model-check``) nor the timing
+  of four instances in a row (``make abutment-check``) has run on a
+  recorded block.
+* Hold from the scan inputs, which misses (section 5), and the slew at
+  the enables of 15 clock gates, 327.5 ps against 320 ps at SS.
+* DRC, in which three rules of the flow's KLayout deck remain open. The
+  deck ran on 50 of the die's 247 windows.
+* The static drop (section 3.3).
+* LVS at transistor level. Sign-off traces the metal to the pins only.
+* The 30 ps between the clock pins and the skew between neighbouring
+  instances, which the block's sign-off takes as given.
