@@ -822,7 +822,9 @@ Run               What it does
 ``race``          COMMIT writes, withdrawals and STATUS reads swept across the sample
 ``mismatch``      Every marker mismatch, resynchronization, MISMATCH clear
 ``core_reset``    Core reset mid-frame after odd and even numbers of writes, with a
-                  commit pending, then a frame at reset values
+                  commit pending, then a frame at reset values, then the case
+                  ``curve_reset``: curve writes met by a core reset at both curve
+                  selects, and writes of 0 to COMMIT with nothing pending
 ``axil_reset``    AXI4-Lite reset mid-frame while pixels flow; the commit survives
 ``passthrough``   Random data on ``pt_in``, checked on ``pt_out`` one cycle later
 ``arith``         Saturating and full-scale coefficient sets, every term near its limit
@@ -856,20 +858,30 @@ Four-state reset          ``make reset-check``       Icarus simulation of the RT
                                                      no control output is unknown after either reset
 Scan flush                ``make scan-flush``        Shifts patterns through every chain of the final
                                                      netlist
-Clock tree                ``make clock-check``       Insertion delay and skew of both trees at SS on the
-                                                     routed block, without OCV, against 350, 420, 80 ps
+Clock tree                ``make clock-check``       Insertion delay and skew of both trees at SS, TT and
+                                                     FF on the routed block, without OCV, against 350,
+                                                     420 and 80 ps at SS, and the difference of the
+                                                     trees' mean insertion against section 8.4
 Layout                    ``make layout-check``      Utilization of 52% within 2 points, SLVT share at
                                                      most 25%
 Floorplan                 ``make floorplan-check``   Outline, macro edges and orientation, pin sides,
                                                      routing layers and chains of the placed block
+Timing models             ``make model-check``       Every port arc of the Liberty views at SS, TT and
+                                                     FF within 10 ps of the block's own timing
+Abutment                  ``make abutment-check``    Pins of the LEF view against their twins, and the
+                                                     pass-through between four abutted instances
 ========================  =========================  ===================================================
 
 Each own check has a second target that builds a bad input and requires
 the check to fail on it: ``clock-check-fault`` delays one leaf net of the
-``clk`` tree, ``scan-flush-fault`` cuts a chain, moves a flip-flop to the
+``clk`` tree, ``clock-check-balance-fault`` delays the ``axil_clk``
+root, ``scan-flush-fault`` cuts a chain, moves a flip-flop to the
 other clock and ties a scan enable low, and ``layout-check-fault`` swaps a
-third of the cells to SLVT and grows the core. ``make signoff`` runs every
-own check after the command.
+third of the cells to SLVT and grows the core, ``model-check-fault``
+moves one arc of a model by 15 ps, and ``abutment-check-fault-pin`` and
+``abutment-check-fault-skew`` move one pin by a track and exceed the
+allowed skew. ``make signoff`` builds the views and runs every own check
+after the command.
 
 10.5 RTL freeze
 ---------------

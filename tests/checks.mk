@@ -139,9 +139,10 @@ test:
 # The whole block from a clean checkout, the command, then the own checks,
 # which run whatever the command's verdict
 OWN_LAYOUT_CHECKS := clock-check clock-check-fault clock-check-balance-fault scan-flush scan-flush-fault layout-check \
-                     layout-check-fault reset-check
+                     layout-check-fault reset-check model-check model-check-fault abutment-check \
+                     abutment-check-fault-pin abutment-check-fault-skew
 
-signoff: $(OUT)/6_final.gds
+signoff: $(OUT)/6_final.gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D out=$(OUT) --record; verdict=$$?; \
 	tests/run_checks.sh $(OWN_LAYOUT_CHECKS); checks=$$?; \
 	exit $$(( verdict || checks ))

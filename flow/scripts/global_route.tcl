@@ -6,6 +6,14 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
 load_design 4_1_cts
 
+# Slew and capacitance on the placed tree, ahead of routing. Inside the
+# incremental routing below, repair_design left the router's edge usage
+# corrupt (GRT-0229), so it runs here.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement
+
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUST)
 global_route \
@@ -17,7 +25,6 @@ estimate_parasitics -global_routing
 
 # Repair on the routed estimate, then route again what the repair moved
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
 repair_timing -setup -hold \
   -setup_margin $::env(SETUP_MARGIN_PS) \
   -hold_margin  $::env(HOLD_MARGIN_PS) \

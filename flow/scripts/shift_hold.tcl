@@ -14,10 +14,8 @@ report_wns -min > $report
 report_tns -min >> $report
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $report
 
-# Slew and capacitance of the nets that the functional mode holds constant,
-# then hold only, since the functional setup was repaired in the stage before
+# Hold only, since the functional setup was repaired in the stage before
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
 repair_timing -hold \
   -hold_margin $::env(HOLD_MARGIN_PS) \
   -allow_setup_violations \
