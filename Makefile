@@ -143,19 +143,27 @@ $(eval $(call stage,antenna,$(OUT)/5_3_antenna.odb, \
   $(ROUTE_VARS) $(KIT_VARS), \
   $(OPENROAD) $(SCRIPTS)/antenna.tcl))
 
-$(eval $(call stage,fill,$(OUT)/5_4_fill.odb, \
-  $(OUT)/5_3_antenna.odb $(SCRIPTS)/fill.tcl $(TCL_COMMON), \
-  $(FILL_VARS) $(KIT_VARS), \
-  $(OPENROAD) $(SCRIPTS)/fill.tcl))
+# ECO on the routed block: extraction, then repair and routing of the
+# changed nets in func and in shift mode, each in a session of its own.
+# The shift step places the fill.
+$(eval $(call stage,eco_extract,$(OUT)/5_3_antenna.spef, \
+  $(OUT)/5_3_antenna.odb $(SCRIPTS)/eco.tcl $(TCL_COMMON), \
+  $(ROUTE_VARS) $(ECO_VARS) $(KIT_VARS), \
+  ECO_STEP=extract $(OPENROAD) $(SCRIPTS)/eco.tcl))
 
-$(eval $(call stage,eco,$(OUT)/5_5_eco.odb, \
-  $(OUT)/5_4_fill.odb $(SCRIPTS)/eco.tcl $(TCL_COMMON), \
+$(eval $(call stage,eco_func,$(OUT)/5_5_eco_func.odb, \
+  $(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna.spef $(SCRIPTS)/eco.tcl $(TCL_COMMON), \
+  $(ROUTE_VARS) $(ECO_VARS) $(KIT_VARS), \
+  ECO_STEP=func $(OPENROAD) $(SCRIPTS)/eco.tcl))
+
+$(eval $(call stage,eco_shift,$(OUT)/5_5_eco.odb, \
+  $(OUT)/5_5_eco_func.odb $(SCRIPTS)/eco.tcl $(TCL_COMMON), \
   $(ROUTE_VARS) $(ECO_VARS) $(FILL_VARS) $(KIT_VARS), \
-  $(OPENROAD) $(SCRIPTS)/eco.tcl))
+  ECO_STEP=shift $(OPENROAD) $(SCRIPTS)/eco.tcl))
 
 $(eval $(call stage,final,$(OUT)/6_final.odb, \
-  $(OUT)/5_4_fill.odb $(SCRIPTS)/final.tcl $(TCL_COMMON), \
-  $(KIT_VARS) REPORT_PATHS, \
+  $(OUT)/5_5_eco.odb $(SCRIPTS)/final.tcl $(TCL_COMMON), \
+  $(KIT_VARS) REPORT_PATHS CUT_RESISTANCE, \
   $(OPENROAD) $(SCRIPTS)/final.tcl))
 
 $(eval $(call stage,stream,$(OUT)/6_final.gds, \

@@ -113,12 +113,15 @@ to south. The chip's mesh lands on these straps. Each strap is 1.6 um
 wide, the two straps of a pair are 1.0 um apart, the pairs repeat every
 20.871 um, and the centre of the first strap lies 3.6 um from the west
 core edge (the flow's ``M9_WIDTH``, ``M9_SPACING``, ``M9_PITCH`` and
-``M9_OFFSET``). These settings belong to the grid that is being reworked.
+``M9_OFFSET``). The pitch is a sixth of the die's width, so the straps of
+abutted instances continue at one pitch. M8 straps of the same width
+repeat every 10.8 um from west to east and are pins too, and the rest of
+the grid is given in section 8.3 of the specification.
 
 The block's own share of the static drop, from its M9 pins to the cells
-at SS in ``func``, is to come from the first whole sign-off run on the
-reworked grid. On the grid of run 04 it was 5.78% on VDD and 5.64% on
-VSS, against the specification's 2% per rail.
+at SS in ``func``, was 0.73% on VDD (4.6 mV) and 0.82% on VSS (5.2 mV) in
+run 07, against the specification's 2% per rail. The chip's grid must
+keep its own drop to the M9 straps within the rest of its budget.
 
 4. Clocks and resets
 ====================
@@ -131,14 +134,16 @@ holds only while the SoC keeps to it. In ``shift`` both pins carry the
 200 MHz shift clock.
 
 The block's own trees reached its registers with the insertion delays
-and skews below at SS in run 04 (``make clock-check``). The Liberty
-models include them.
+(latest register) and skews below at SS in run 07 (``make clock-check``).
+The Liberty models include them. The mean insertion of the ``axil_clk``
+registers lay 23.7 ps after that of the ``clk`` registers at SS, 13.3 ps
+at TT and 7.0 ps at FF, which the crossings' timing includes.
 
 ============  =================  ==========  =======  ======
 Clock         Insertion delay    Limit       Skew     Limit
 ============  =================  ==========  =======  ======
-``clk``       262.8 ps           350 ps      33.2 ps  80 ps
-``axil_clk``  268.1 ps           420 ps      11.9 ps  80 ps
+``clk``       273.2 ps           350 ps      47.0 ps  80 ps
+``axil_clk``  285.9 ps           420 ps      13.7 ps  80 ps
 ============  =================  ==========  =======  ======
 
 Both resets are active low and synchronous, and both pins are sampled on
@@ -176,9 +181,9 @@ Ports                                     Clock         func (ps)    shift (ps) 
 ========================================  ============  ===========  ============  ===========
 
 ``rst_n`` is sampled on ``axil_clk``, so its path inside the block takes
-the uncertainty between the clocks. In run 04 every setup budget was met
-at SS and FF, with +4.5 ps on the worst path of the block. Hold missed
-by 43.6 ps at SS and 32.3 ps at FF, worst from ``scan_in[12]``.
+the uncertainty between the clocks. In run 07 the input paths from
+``m_px_tready`` missed setup at SS by 11.0 ps (64 endpoints), and every
+other port budget was met at SS and FF. Hold was met on every port path.
 
 6. Scan
 =======
@@ -190,8 +195,17 @@ south. ``scan_en`` high shifts the chains, and every clock gate opens on
 it. Shift runs at 200 MHz on both clock pins, with 1.0 ns outside on
 each scan port. In ``func``, ``scan_en`` must be held at 0.
 
-The length of each chain is listed by the scan flush of the routed
-netlist (``make scan-flush``), which was not recorded for run 04.
+The table lists the chains of the routed netlist of run 07, as the scan
+flush (``make scan-flush``) traced them. The scan flip-flops have only an
+inverted output, so a chain inverts when it holds an odd number of them.
+
+===================  =========  =======  ==========
+Chains               Clock      Length   Inverting
+===================  =========  =======  ==========
+0 to 7               clk        553      yes
+8 to 11, 13 to 15    clk        552      no
+12                   axil_clk   91       yes
+===================  =========  =======  ==========
 
 7. Estimates and open points
 ============================
@@ -201,8 +215,8 @@ netlist (``make scan-flush``), which was not recorded for run 04.
 
 The kit gives only typical views of the four SRAM macros. The timing at
 SS and FF of every path into or out of a macro rests on those views,
-with a derate of 10%, and is an estimate. So are the power of 50.1 mW at
-SS on the workload (run 04) and the static drop, which counts each macro
+with a derate of 10%, and is an estimate. So are the power of 50.2 mW at
+SS on the workload (run 07) and the static drop, which counts each macro
 at 3 mW.
 
 7.2 Not checked

@@ -77,3 +77,23 @@ figure that the stage does not give.
      - 631,223 (first pass, 30%)
      - --
      - ECO on the routed block
+   * - 06
+     - 45e57ba
+     - Power grid estimated at placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Power grid estimated at placement
+   * - 07
+     - ff2b423
+     - GDS, whole sign-off run before the ECO
+     - -11.0 (sign-off)
+     - -250.6
+     - -0.3 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 11,712 (52.11%)
+     - Third pass and its sign-off before the ECO

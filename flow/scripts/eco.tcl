@@ -1,54 +1,191 @@
 # ============================================================================
-# eco.tcl -- timing repair on the routed block with extracted parasitics
+# eco.tcl -- timing repair and incremental routing on the routed block
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
-load_design 5_4_fill
 
-set block [ord::get_db_block]
-
-# Extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT)/5_5_eco_before.spef
-read_spef -corner ss $::env(OUT)/5_5_eco_before.spef
-read_spef -corner ff $::env(OUT)/5_5_eco_before.spef
-
-set report $::env(OUT)/reports/5_eco.txt
-report_wns -max > $report
-report_tns -max >> $report
-report_wns -min >> $report
-report_tns -min >> $report
-
-# What each instance was before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+# One session for each step: extract, func, shift. Extraction rewrites every
+# wire of the database in memory (about one net in twenty changes shape), and
+# a detailed route after it in the same session breaks hundreds of untouched
+# nets. Parasitics are therefore extracted only from a saved database, either
+# in a session of their own or after the session has saved its result.
+set step $::env(ECO_STEP)
+switch $step {
+  extract { set input 5_3_antenna;  set output "" }
+  func    { set input 5_3_antenna;  set output 5_5_eco_func }
+  shift   { set input 5_5_eco_func; set output 5_5_eco }
+  default { utl::error FLW 21 "ECO_STEP is $step, not extract, func or shift." }
 }
 
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold \
-  -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-  -hold_margin  $::env(ECO_HOLD_MARGIN_PS) \
-  -repair_tns 100 \
-  -verbose
+set mode [expr {$step eq "shift" ? "shift" : "func"}]
 
-# Only new and resized cells move in legalization
-set changed {}
-set locked  {}
+set report $::env(OUT)/reports/5_eco.txt
+if {$step eq "extract"} {
+  close [open $report w]
+}
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+# The technology LEF gives the cuts no resistance, so each gets the kit's
+# figure before extraction, as sign-off does
+proc extract_corners {stage} {
+  foreach {layer ohms} $::env(CUT_RESISTANCE) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(OUT)/$stage.spef
+}
+
+proc read_corners {stage} {
+  read_spef -corner ss $::env(OUT)/$stage.spef
+  read_spef -corner ff $::env(OUT)/$stage.spef
+}
+
+proc report_corners {label} {
+  set stream [open $::report a]
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    set line [format "%-6s %-7s %s" $::mode $label $corner]
+    foreach {check min_max} {setup max hold min} {
+      append line [format "  %s wns %8s tns %10s" $check \
+        [sta::format_time [sta::worst_slack_scene $scene $min_max] 1] \
+        [sta::format_time [sta::total_negative_slack_scene_cmd $scene $min_max] 1]]
+    }
+    puts $stream $line
+  }
+  puts $stream [format "%-6s %-7s slew %d  capacitance %d" $::mode $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  close $stream
+}
+
+proc routable {net} {
+  expr {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1}
+}
+
+proc expect_wires {net} {
+  set name [$net getName]
+  expr {[routable $net] && (![dict exists $::shapes_before $name]
+                            || [dict get $::shapes_before $name] ne "")}
+}
+
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set layer [[$shape getTechVia] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc all_wire_shapes {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[routable $net]} {
+      dict set result [$net getName] [wire_shapes $net]
+    }
+  }
+  return $result
+}
+
+proc cell_states {} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set result [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $result
+}
+
+proc net_terminals {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terminals {}
+    foreach iterm [$net getITerms] {
+      lappend terminals [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terminals [$bterm getName]
+    }
+    dict set result [$net getName] [lsort $terminals]
+  }
+  return $result
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed block
+# ----------------------------------------------------------------------------
+load_design $input $mode
+set block [ord::get_db_block]
+
+if {$step eq "extract"} {
+  extract_corners $input
+  exit
+}
+
+read_corners $input
+report_corners before
+set start [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set cells_before [cell_states]
+set terminals_before [net_terminals]
+set shapes_before [all_wire_shapes]
+
+# On a routed block the resizer buffers along global routes, which the router
+# reads back from the guides in the database
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUST)
+if {![grt::have_routes]} {
+  utl::error FLW 29 "$input.odb lacks route guides for some nets."
+}
+
+if {$mode eq "func"} {
+  repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
+  repair_timing -setup -hold \
+    -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+    -hold_margin  $::env(ECO_HOLD_MARGIN_PS) \
+    -repair_tns 100 \
+    -verbose
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+}
+
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ----------------------------------------------------------------------------
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
@@ -58,48 +195,149 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# New wiring for every net on a changed or moved cell
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    lappend changed $inst
+# ----------------------------------------------------------------------------
+# Wires of changed nets
+# ----------------------------------------------------------------------------
+set cells_after [cell_states]
+set terminals_after [net_terminals]
+set changed_cells 0
+set changed_nets [dict create]
+dict for {name state} $cells_after {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+    continue
   }
-}
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
+  incr changed_cells
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+      dict set changed_nets [$net getName] $net
     }
   }
 }
-dict for {name net} $nets {
+dict for {name terminals} $terminals_after {
+  if {![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne $terminals} {
+    dict set changed_nets $name [$block findNet $name]
+  }
+}
+dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  grt::add_net_to_route $net
 }
-global_route -end_incremental
-utl::info FLW 20 "[llength $changed] cells changed, [dict size $nets] nets rerouted"
+utl::info FLW 22 "$changed_cells cells changed, [dict size $changed_nets] nets lose their wires."
 
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-detailed_route \
-  -droute_end_iter $::env(DRT_ITERATIONS) \
-  -output_drc      $::env(OUT)/reports/5_eco_drc.rpt \
-  -verbose 1
+# Only the changed nets are routed globally, around the wires of all others.
+# The incremental router would instead rewrite the guides of every net, and
+# without congestion allowed it rips up the wires in each overflowing gcell,
+# which a routed block shows wherever its own wires are dense.
+if {[dict size $changed_nets] > 0} {
+  global_route -allow_congestion -verbose
+}
 
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
+# A net without wires and without guides is left open by the detailed router
+# without a message. Trial moves that the resizer undid also cost some nets
+# their wires, though their pins and guides are unchanged.
+set unwired 0
+foreach net [$block getNets] {
+  if {[expect_wires $net] && [$net getWire] eq "NULL"} {
+    incr unwired
+    if {[llength [$net getGuides]] == 0} {
+      utl::error FLW 23 "Net [$net getName] has neither wires nor route guides."
+    }
+  }
+}
+utl::info FLW 24 "$unwired nets to route: [dict size $changed_nets] changed by the repair,\
+  [expr {$unwired - [dict size $changed_nets]}] unwired by its undone trials."
 
-# Timing on the new wiring
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT)/5_5_eco_after.spef
-read_spef -corner ss $::env(OUT)/5_5_eco_after.spef
-read_spef -corner ff $::env(OUT)/5_5_eco_after.spef
-report_wns -max >> $report
-report_tns -max >> $report
-report_wns -min >> $report
-report_tns -min >> $report
+# ----------------------------------------------------------------------------
+# Detailed routing of the nets without wires
+# ----------------------------------------------------------------------------
+# A pin that loses its access point (DRT-1231) stops the router, even on a net
+# that the repair did not touch. That net loses its wires too, and the router
+# runs again.
+set drt_log $::env(OUT)/logs/eco_${step}_drt.log
+close [open $drt_log w]
+set route_start [clock seconds]
+for {set attempt 1} {$unwired > 0} {incr attempt} {
+  set failed [catch {
+    tee -file $drt_log -append [list detailed_route \
+      -droute_end_iter $::env(DRT_ITERATIONS) \
+      -output_drc      $::env(OUT)/reports/5_eco_${step}_drc.rpt \
+      -verbose 1]
+  } message]
+  if {!$failed} {
+    break
+  }
+  if {$message ne "DRT-1231" || $attempt == 3} {
+    utl::error FLW 25 "Detailed routing failed with $message."
+  }
+  set stream [open $drt_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 26 "Pin $pin without access point is not on a net."
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      utl::info FLW 27 "Rerouting [[$iterm getNet] getName], whose pin $pin lost its access point."
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set route_time [expr {[clock seconds] - $route_start}]
+set violations {}
+set stream [open $drt_log]
+foreach {line count} [regexp -all -inline {Number of violations = (\d+)} [read $stream]] {
+  lappend violations $count
+}
+close $stream
 
-save_design 5_5_eco
+# ----------------------------------------------------------------------------
+# Wiring check
+# ----------------------------------------------------------------------------
+# Every other net keeps its wires unless the detailed router moved it to clear
+# a violation. A fresh router session reports the root clock nets' spacing to
+# the rails (their non-default rule) as violations, so each session moves some
+# clock wires near those pins.
+set shapes_after [all_wire_shapes]
+set kept 0
+set rerouted 0
+set open 0
+dict for {name shapes} $shapes_after {
+  if {$shapes eq ""} {
+    if {[expect_wires [$block findNet $name]]} {
+      incr open
+    }
+  } elseif {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $shapes} {
+    incr kept
+  } else {
+    incr rerouted
+  }
+}
+set stream [open $report a]
+puts $stream [format "%-6s routing  %d of %d nets with new wires (%d changed by the repair), %d kept, %d open" \
+  $mode $rerouted [dict size $shapes_after] [dict size $changed_nets] $kept $open]
+puts $stream [format "%-6s routing  violations by iteration: %s" $mode $violations]
+puts $stream [format "%-6s routing  %d s in detailed routing, %d s in all" \
+  $mode $route_time [expr {[clock seconds] - $start}]]
+close $stream
+if {$open > 0} {
+  utl::error FLW 28 "$open nets are open after detailed routing."
+}
+
+# ----------------------------------------------------------------------------
+# Fill, save, and timing on the new wiring
+# ----------------------------------------------------------------------------
+if {$step eq "shift"} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+}
+
+save_design $output
+extract_corners $output
+read_corners $output
+report_corners after

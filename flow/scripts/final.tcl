@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
-load_design 5_4_fill
+load_design 5_5_eco
 
 # Extraction drops the router's patches, so every view is written first
 write_def     $::env(OUT)/6_final.def
@@ -12,7 +12,11 @@ write_verilog -remove_cells $::env(FILL_CELLS) $::env(OUT)/6_final.v
 write_db      $::env(OUT)/6_final.odb.tmp
 
 # The kit has one extraction rule set, which is read into each corner
-# separately so that neither corner is timed without its parasitics
+# separately so that neither corner is timed without its parasitics. The
+# technology LEF gives the cuts no resistance, so each gets the kit's.
+foreach {layer ohms} $::env(CUT_RESISTANCE) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT)/6_final.spef

@@ -10,6 +10,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set layers {
   M5 #1e90ff
   M6 #32cd32
+  M7 #00ced1
   M8 #ff8c00
   M9 #ff1493
 }
@@ -93,7 +94,7 @@ gui::show {
   add_label -position [list $legend_x $y] -anchor "left center" -size 11 -color gray \
     "VDD and VSS straps"
   set y [expr {$y - $line / 2}]
-  foreach layer {M9 M8 M6 M5} {
+  foreach layer {M9 M8 M7 M6 M5} {
     set colour [dict get $layers $layer]
     set y [expr {$y - $line}]
     add_label -position [list $legend_x $y] -anchor "left center" -size 11 -color $colour "\u25a0"

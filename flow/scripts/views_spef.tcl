@@ -11,10 +11,13 @@ read_rc
 set spef $views_dir/$::env(DESIGN).spef.raw
 switch -- $::env(VIEWS_PARASITICS) {
   extract {
+    foreach {layer ohms} $::env(CUT_RESISTANCE) {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
-    set origin "extract_parasitics with the kit's rcx_patterns.rules"
+    set origin "extract_parasitics with the kit's rcx_patterns.rules and cut resistances"
   }
   placement {
     # Development only, for a block that is placed and not yet routed
