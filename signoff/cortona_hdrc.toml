@@ -120,3 +120,12 @@ output_ns = [0.0, 0.760]
 name     = "axil_rst_n"
 modes    = ["shift"]
 input_ns = [0.0, 0.760]
+
+# Hand-off views, committed and compared with the ones each run rebuilds
+[[rebuilt]]
+committed = "views/cortona_hdrc.lef"
+built     = "$out/views/cortona_hdrc.lef"
+
+[[rebuilt]]
+committed = "views/cortona_hdrc_*.lib"
+built     = "$out/views/cortona_hdrc_*.lib"

@@ -137,12 +137,13 @@ model-check-fault: $(MODEL_CHECK)/block_ss.txt
 # ----------------------------------------------------------------------------
 # Four instances in a row, from the committed LEF and the SS and FF models.
 # ABUTMENT_SKEW is the clock skew allowed between neighbouring instances:
-# the largest skew that both corners meet, less the model check's 10 ps
-# for each of the two models in the path, rounded down to 5 ps.
+# the largest skew that both corners meet (71.8 ps at FF on the views of
+# run 07), less the model check's 10 ps for each of the two models in the
+# path, rounded down to 5 ps.
 ABUTMENT      ?= $(OUT)/abutment
 ABUTMENT_LEF  ?= $(VIEWS_COMMITTED)/$(DESIGN).lef
 ABUTMENT_LIBS ?= $(VIEWS_COMMITTED)
-ABUTMENT_SKEW ?= 65
+ABUTMENT_SKEW ?= 50
 
 # Moved pin of the fault target
 ABUTMENT_FAULT_PIN := pt_in[5]
