@@ -224,17 +224,16 @@ at 3 mW.
 7.2 Not checked
 ---------------
 
-The following was not checked, or failed, in run 04:
+The following was not checked, or failed, in run 07:
 
-* The views. Run 04 predates them, so neither the comparison of the
-  Liberty models with the netlist (``make model-check``) nor the timing
-  of four instances in a row (``make abutment-check``) has run on a
-  recorded block.
-* Hold from the scan inputs, which misses (section 5), and the slew at
-  the enables of 15 clock gates, 327.5 ps against 320 ps at SS.
-* DRC, in which three rules of the flow's KLayout deck remain open. The
-  deck ran on 50 of the die's 247 windows.
-* The static drop (section 3.3).
+* Setup from ``m_px_tready``, which misses by 11.0 ps at SS (section 5),
+  hold by 0.34 ps at FF into one curve SRAM address, and the slew at one
+  ``pt_out`` register input (334.5 ps against 320 ps at SS).
+* The difference of the two trees' mean insertion, which the
+  specification's budget (section 8.4) does not allow (section 4).
+* DRC over the whole die. Sign-off ran the deck on a sample of windows,
+  and the flow's deck was run over the whole die on the supply grid
+  alone (``make klayout-drc``).
 * LVS at transistor level. Sign-off traces the metal to the pins only.
 * The 30 ps between the clock pins and the skew between neighbouring
   instances, which the block's sign-off takes as given.

@@ -75,3 +75,26 @@ Grid F3 was chosen. Its M9 pitch is a sixth of the die's width, so that
 the straps of abutted instances continue at one pitch.
 
 The routed figure of grid F3 is recorded with the pass that routes it.
+
+Design rules of the grid
+------------------------
+
+The grid of the pass, streamed from the power-grid stage with the taps
+and macros, was run through the flow's KLayout deck over the whole die
+(``make klayout-drc``, in 20 um tiles on 4 threads, 32 minutes)::
+
+   V2.M3.AUX.2                 35316
+   V4.M5.AUX.2                 74184
+   V5.M6.AUX.2                 22280
+   V6.M7.AUX.2                 99505
+   V7.M8.AUX.2                120540
+   total                      351825
+
+Every marker is of one kind, a cut narrower than the strap above it,
+which every cut on a supply strap wider than the minimum is, the stock
+grid's M5 and M6 straps included. No marker of M6.W.2 or V7.M7.EN.1
+remains. Each layer now joins only the next, so no stack from M5 to M8
+leaves an M6 landing as tall as the M8 strap (M6.W.2 caps M6 at 640 nm)
+or a V7 cut on an M7 landing too narrow to enclose it (V7.M7.EN.1).
+Sign-off's deck, on its sample of windows of the routed block, found no
+marker (run 07).
