@@ -10,80 +10,116 @@ at one pixel per clock at 1.188 GHz. Four instances abut in a row, and a
 The block holds two 128x64 SRAMs for the skew FIFO and two 256x32 SRAMs for
 the ping-pong tone curve.
 
-![Routed block, second pass](runs/layout.png)
+![Routed block by unit, third pass](runs/layout.png)
 
-The picture shows the routed second pass (run 04) with cells and M4, from
-`make picture`. The documents are in `doc/`: the specification (a
-datasheet), the interface (ports, registers and the outcome of every
-collision) and the design review.
+The picture shows the routed third pass with its standard cells coloured
+by the unit of the top level that they belong to, the four SRAMs and the
+pass-through register column on the east edge (`make picture`). The supply
+grid is drawn in `runs/supply_grid.png` (`make picture-grid`). The
+documents are in `doc/`: the specification (a datasheet), the interface
+(ports, registers and the outcome of every collision), the design review
+and the integration notes for the chip's top level.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run on the routed
-second pass (run 04) ended in SIGNOFF FAIL with 24 checks passed and four
-failed: the hold slack, worst from the scan inputs, the slew at 15
-clock-gate enables, three DRC rules and the static IR drop. Each now
-stands in `signoff/pending` with its figure. The list was written after
-that run, so its verdict does not yet reflect it. A later run of the
-electrical check alone marks its two slew items open against the list. The RTL is frozen
-(specification, section 10.5), and the outline is fixed at 122.418 x
-183.600 um of core (section 8.1).
+The block is **not signed off**. The third pass (run 07, commit ff2b423)
+reached GDS with a new power grid, constraints read per mode and a
+shift-mode hold repair. Its whole sign-off run cleared the drop, the DRC
+rules and the scan hold of the second pass, and left three misses:
+setup at SS by 11.0 ps on 64 paths from the `m_px_tready` input, hold at
+FF by 0.34 ps at one SRAM address pin, and the slew at one pass-through
+register input. The RTL is frozen (specification, section 10.5), and
+the outline is fixed at 122.418 x 183.600 um of core (section 8.1).
+
+The ECO stage on the routed block is now part of `make gds`. It runs
+in three sessions (extraction, func, shift), repairs slew, setup and hold
+with the extracted parasitics read into both corners, and routes again
+only the nets whose pins changed. On the third pass its func step found
+4 slew misses and 145 hold endpoints and changed 201 cells and 419 nets.
+Its result has not yet been through a whole sign-off run, so every figure
+below is from the database before the ECO.
 
 The table below holds the targets against the measured results. Sign-off
-figures come from `signoff run` on the second pass at commit d197f68
-(run 04), the others from the run named.
+figures come from the whole `signoff run` on the third pass (run 07,
+commit ff2b423), the others from the run named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS and FF | 841.7 ps, slack >= 0 | +4.5 ps worst, `func` and `shift` | sign-off, run 04, d197f68 |
-| Hold at SS, TT and FF | slack >= 0 | -43.6 ps at SS, -32.3 ps at FF, worst from `scan_in[12]` (7 endpoints miss at SS, 83 at FF) | sign-off, run 04, d197f68 |
-| Throughput | >= 1.0 pixel per cycle | 1.0000 | bench `workload`, d197f68 |
-| Latency | <= 24 cycles | 18 | bench `workload`, d197f68 |
-| Cells | about 50,000, at most 100,000 | 62,054 synthesized, 73,971 placed (taps excluded) | sign-off `size`; layout check, run 04 |
-| Utilization | 52 +/- 2% | 51.82% | `make layout-check`, run 04 |
-| SLVT share | <= 25% of cells | 8.86% | `make layout-check`, run 04 |
-| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 262.8 ps, 33.2 ps | `make clock-check`, run 04 |
-| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 268.1 ps, 11.9 ps | `make clock-check`, run 04 |
-| Static IR drop at SS | <= 2% per rail | 5.78% VDD, 5.64% VSS (open) | sign-off, run 04, d197f68 |
-| DRC (flow's KLayout deck) | no rule that stock blocks keep | 3 rules open: M6.W.2 (110), V7.M7.EN.1 (13), V0.M1.AUX.3 (1), in 50 of 247 windows | sign-off, run 04, d197f68 |
-| LVS (metal traced to pins) | no open or short | clean | sign-off, run 04, d197f68 |
-| Line and branch coverage | >= 90% | 100% lines, 99.4% branches | sign-off, run 04, d197f68 |
-| Mutants caught | >= 85% (70% in control) | 30 of 30, 20 of 20 | sign-off, run 04, d197f68 |
-| Power at SS, workload | -- | 50.1 mW (SRAMs estimated) | sign-off, run 04, d197f68 |
+| Core clock, setup at SS | 841.7 ps, slack >= 0 | -11.0 ps, 64 endpoints (`m_px_tready` to the output buffer) | sign-off, run 07, ff2b423 |
+| Hold at SS, TT and FF | slack >= 0 | -0.34 ps at FF, 2 endpoints (curve SRAM address) | sign-off, run 07, ff2b423 |
+| Slew at SS | Liberty's limit, 320 ps | 334.5 ps at `pt_out[302]` D, 1 pin | sign-off, run 07, ff2b423 |
+| Throughput | >= 1.0 pixel per cycle | 1.0000 | bench `workload`, run 07 |
+| Latency | <= 24 cycles | 18 | bench `workload`, run 07 |
+| Cells | about 50,000, at most 100,000 | 62,054 synthesized, 74,752 logic cells placed | sign-off `size`; layout check, run 07 |
+| Die | at most 23,533 um2, width / height 0.66 to 0.67 | 23,532 um2, 0.666 | sign-off, run 07, ff2b423 |
+| Utilization | 52 +/- 2% | 52.11% | `make layout-check`, run 07 |
+| SLVT share | <= 25% of cells | 8.78% | `make layout-check`, run 07 |
+| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 273.2 ps (latest register), 47.0 ps | `make clock-check`, run 07 |
+| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 285.9 ps, 13.7 ps | `make clock-check`, run 07 |
+| `axil_clk` less `clk` mean insertion | specification, section 8.4 (0 ps) | +23.7 ps SS, +13.3 ps TT, +7.0 ps FF (open) | `make clock-check`, run 07 |
+| Liberty views against the block | every port arc within 10 ps | worst 0.9 ps over 8,064 arcs at SS, TT and FF | `make model-check`, run 07 views |
+| Four instances abutted | pins on their twins, pass-through met | met up to 71.8 ps of skew at FF; 50 ps allowed | `make abutment-check`, run 07 views |
+| Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | sign-off, run 07, ff2b423 |
+| DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean | sign-off, run 07, ff2b423 |
+| LVS (metal traced to pins) | no open or short | clean | sign-off, run 07, ff2b423 |
+| Line and branch coverage | >= 90% | 100% lines, 99.4% branches | sign-off, run 07, ff2b423 |
+| Mutants caught | >= 85% (70% in control) | 30 of 30, 20 of 20 | sign-off, run 07, ff2b423 |
+| Power at SS, workload | -- | 50.2 mW (SRAMs estimated) | sign-off, run 07, ff2b423 |
 
 Paths and power that touch the SRAMs are estimates, since their timing and
-power views are typical only.
+power views are typical only. Scan flush passed on 16 chains and 8,379
+flip-flops (run 07).
 
 Closed:
-- Specification, interface, design review (DR-1 to DR-13, R-1 to R-3),
-  bit-exact model, full RTL at `PIECES` = 2, and a twelve-run testbench
-  that passes on the RTL and on the synthesized and final netlists.
-- The flow to GDS under make, stage by stage, with scan chains (16, by
-  location), clock trees, routing on M1 to M7 and the supply mesh on M8
-  and M9.
+- Specification, interface, design review (DR-1 to DR-13, R-1 to R-4),
+  bit-exact model, full RTL at `PIECES` = 2, and a twelve-run testbench,
+  whose `core_reset` run now also meets curve writes with a core reset
+  and checks STATUS.LAST_SWAP after a write of 0 to COMMIT with nothing
+  pending.
+- Every flow stage reads the constraint files that sign-off reads for the
+  mode it repairs, and hold is repaired in both modes after the chains
+  are stitched. The scan-input hold of run 04 (-43.6 ps) is gone.
+- The power grid (specification, section 8.3, run 06): static drop 0.73%
+  and 0.82% against 5.78% and 5.64%, and no marker of the three DRC rules
+  of run 04.
+- The slew at the 15 clock-gate enables, whose driver was a single OAI21x1
+  for 14 gates spread over 17 um, repaired at placement with a 10% margin.
+- Views (`make views`), the model and abutment checks with their fault
+  targets, and the integration notes (`doc/integration.rst`).
 - Own checks, each seen to fail on a bad input: four-state reset, scan
-  flush, clock tree, layout, floorplan and placement.
+  flush, clock tree at SS, TT and FF, layout, floorplan and placement.
 
 Open:
-- Hold, worst from the scan inputs into the first flip-flop of each
-  chain, in both modes. Which of the 83 endpoints at FF lie on other paths
-  has not been read. The flow reads only the functional constraints, which give
-  the scan ports no budget, so no stage repairs these paths. The ECO
-  stage (`make eco`) inserted 185 hold buffers, but its detailed routing
-  of the routed block started over on every net, and it was stopped
-  (run 05).
-- Slew at the enables of 15 clock gates (327.5 ps against 320 ps at SS).
-- DRC: M6 maximum width and V7 enclosure by M7 in the power grid's via
-  stacks, and one V0 marker whose cause is not yet read. The deck ran on
-  50 of the die's 247 windows.
-- Static IR drop, worst at the north-west FIFO SRAM. The mesh is fed
-  over six M9 pin shapes for each net.
-- `make signoff` was not run as one command from a clean checkout. Its
-  parts were run in turn (`make gds`, the whole `signoff run` with
-  `--record`, and the own checks).
-- A curve write refused with SLVERR because a core reset began may already
-  have reached the idle curve bank (interface, section 3.5). The bench does
-  not cover this case.
+- Setup at SS, -11.0 ps on 64 paths from `m_px_tready` (run 07). The
+  flow times SS and FF in one session, where each port budget takes as
+  reference the register nearest the mean arrival at both corners. That
+  register lay 25.5 ps earlier at SS than the one sign-off picks with SS
+  alone, so the flow read these paths at +14.6 ps and never repaired
+  them. The ECO's setup margin (12 ps) selected no endpoint in this
+  version of the repair. A setup step timed at SS alone is the next fix.
+- Hold at FF (-0.34 ps, 2 endpoints) and the slew at one pass-through
+  register input (334.5 ps), which the ECO stage repairs; its routed
+  result awaits a whole sign-off run.
+- The difference of the two clock trees' mean insertion: +23.7 ps at SS,
+  +13.3 ps at TT and +7.0 ps at FF. The specification derives a budget of
+  0 ps from the constraints (section 8.4), which no real pair of trees
+  meets; the crossings are timed with propagated clocks and their hold
+  is met. The constraints need an allowance for the difference, or the
+  `axil_clk` root a delay that scales like the `clk` tree.
+- `make signoff` was not run as one command from a clean checkout. The
+  third pass was built stage by stage in one build folder, and the whole
+  sign-off run, the views and the own checks were run in turn. The
+  verdict of run 07 reads FAIL: the DRC and drop rows of the pending list
+  had nothing left under them (removed since), and its figures were not
+  recorded with `--record`.
+- The whole-die run of the flow's KLayout deck covered the supply grid
+  alone (run 06). Its run over the routed GDS had not finished.
+- Release 1.0 is not made, since the block is not closed.
+
+Noticed and left alone: the model's case generator hangs when asked for
+every case at once (`python3 model/make_cases.py` without arguments, in
+the `mismatch` scenario), so cases are made one by name.
+
 
 ## Repository
 
@@ -93,11 +129,12 @@ Open:
 | `model/` | Bit-exact Python model, its tests and the case generator |
 | `tb/` | Self-checking testbench, twelve runs |
 | `tests/cases/` | Cases written by `model/make_cases.py` (generated, not edited by hand) |
-| `tests/` | Own checks: four-state reset, scan flush, clock tree, layout |
+| `tests/` | Own checks: four-state reset, scan flush, clock tree, layout, timing models, abutment |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD stages under make, settings in `flow/config.mk` |
 | `signoff/` | Sign-off configuration, limits and the open items |
-| `runs/` | Run table, run records and the layout pictures (`make picture`) |
+| `views/` | Committed LEF and Liberty (SS, TT, FF) of the routed block, written by `make views-commit` |
+| `runs/` | Run table, run records and the layout pictures (`make picture`, `make picture-grid`) |
 
 ## Tools
 
@@ -110,14 +147,19 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through detailed placement with the placement, early sign-off and floorplan checks |
-| `make gds` | The flow from synthesis to GDS in `build/cortona_hdrc` |
-| `make signoff` | `make gds`, then the whole `signoff run` with `--record`, then every own check of the routed block |
-| `make eco` | Repair on the routed block with extracted parasitics (not yet part of `make gds`) |
-| `make picture` | `runs/layout.png` from the routed block |
+| `make test` | The CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through global placement and scan stitching with the placement, early sign-off and floorplan checks |
+| `make gds` | The flow from synthesis to GDS in `build/cortona_hdrc`, the ECO steps on the routed block included |
+| `make signoff` | `make gds` and `make views`, then the whole `signoff run` with `--record`, then every own check of the routed block |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the routed block in `build/cortona_hdrc/views` |
+| `make model-check`, `make abutment-check` | The exit checks of the views (integration notes, section 4) |
+| `make ir-estimate` | The flow's own static drop estimate of the grid settings on a placed database |
+| `make klayout-drc` | The flow's KLayout deck over the whole die, in tiles |
+| `make picture`, `make picture-grid` | `runs/layout.png` and `runs/supply_grid.png` from the routed block |
 
 Stages are redone when the content of their inputs or settings changes.
-The flow runs at 8 threads (`THREADS` in `flow/config.mk`), and its
-results repeat exactly at that count only. On this machine the flow took
-about four hours to GDS, two of them in detailed routing, and the whole
-sign-off run about half an hour.
+The flow runs at 8 threads (`THREADS` in `flow/config.mk`) and detailed
+routing at 12 (`DRT_THREADS`), and its results repeat exactly at those
+counts only. On this machine the third pass took about three hours to
+GDS, 45 minutes of them in detailed routing, and the whole sign-off run
+about 20 minutes. `make test` took 32 minutes on a clean clone with 3
+threads while the flow ran beside it.
