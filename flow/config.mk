@@ -237,10 +237,7 @@ ROUTE_VARS             := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUST DRT_ITERATIONS
 # ----------------------------------------------------------------------------
 # Resistance of one cut in ohm, as the kit's RC settings give it
 export CUT_RESISTANCE  := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
-# The flow times both corners in one session, where the port budgets take
-# their reference register from both at once. On the third pass its port
-# paths read 5.8 ps better than sign-off's, so setup gets that and more.
-export ECO_SETUP_MARGIN_PS := 12
+export ECO_SETUP_MARGIN_PS := 5
 export ECO_HOLD_MARGIN_PS  := 5
 
 ECO_VARS               := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS PLACE_PAD CUT_RESISTANCE

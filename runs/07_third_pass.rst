@@ -103,21 +103,31 @@ The flow and sign-off compared
 ------------------------------
 
 The flow's final report, which now reads the extraction into both corners,
-and sign-off read this database as below.
+first read this database 5.8 ps better than sign-off. The table compares
+it, after the fix below, with sign-off on the same database.
 
-==================  ===========  ===========
-Figure              Flow         Sign-off
-==================  ===========  ===========
-Setup WNS at SS     -5.2 ps      -11.0 ps
-Hold WNS at FF      -5.0 ps      -0.3 ps
-==================  ===========  ===========
+===================  ================  ============  ============
+Figure               Flow, before fix  Flow, fixed   Sign-off
+===================  ================  ============  ============
+Setup WNS at SS      -5.15 ps          -10.95 ps     -11.01 ps
+Setup TNS            -5.2 ps           -246.8 ps     -250.6 ps
+Hold WNS at FF       -5.05 ps          -0.34 ps      -0.34 ps
+Hold TNS             -38.7 ps          -0.55 ps      -0.55 ps
+===================  ================  ============  ============
 
-The FF hold of the crossings, 40 ps apart in run 04, now agrees within
-5 ps. The setup figure differs on the port paths by 5.8 ps. Each port
-budget counts from a reference register chosen for the mean clock
-arrival, and sign-off chooses it with one corner loaded (``cr16[15]`` at
-264.4 ps for ``m_px_tready``), while the flow chooses it with both. The
-ECO stage therefore repairs setup with a margin of 12 ps.
+Each port budget counts from a reference register chosen for the mean
+clock arrival when the constraints are read. The flow read them before
+the parasitics, so the timer chose ``u_register_file.g_shadow[38].value[0]``
+at 238.9 ps, behind a clock gate, where sign-off, with its parasitics
+read first, chose ``cr16[15]`` at 264.4 ps. Every input path then read
+25.5 ps better in the flow, and the paths from ``m_px_tready`` were never
+repaired. The final report and the ECO stage now read the parasitics
+first. The stages from the clock tree to global routing still read the
+constraints before their estimate, so their port paths are judged on a
+reference chosen without wires. Their figures before routing are
+therefore not those of sign-off, and the next pass must read the
+estimate first there too. In the FF hold of the crossings, 40 ps apart in
+run 04, the flow and sign-off now agree.
 
 Own checks on this database: layout 52.11% utilization and 8.78% SLVT,
 scan flush of 16 chains and 8,379 flip-flops passed. The clock check

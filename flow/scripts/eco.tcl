@@ -138,7 +138,10 @@ proc net_terminals {} {
 # ----------------------------------------------------------------------------
 # Parasitics of the routed block
 # ----------------------------------------------------------------------------
-load_design $input $mode
+read_libraries
+read_db $::env(OUT)/$input.odb
+read_rc
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 if {$step eq "extract"} {
@@ -146,7 +149,12 @@ if {$step eq "extract"} {
   exit
 }
 
+# The port budgets take as reference the register nearest the mean clock
+# arrival, which the timer finds right only once the parasitics are read,
+# so the constraints come after them. The report after routing keeps
+# these references.
 read_corners $input
+read_constraints $mode
 report_corners before
 set start [clock seconds]
 

@@ -4,7 +4,9 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
-load_design 5_5_eco
+read_libraries
+read_db $::env(OUT)/5_5_eco.odb
+read_rc
 
 # Extraction drops the router's patches, so every view is written first
 write_def     $::env(OUT)/6_final.def
@@ -22,6 +24,12 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT)/6_final.spef
 read_spef -corner ss $::env(OUT)/6_final.spef
 read_spef -corner ff $::env(OUT)/6_final.spef
+
+# The port budgets take as reference the register nearest the mean clock
+# arrival, which the timer finds right only once the parasitics are read.
+# Read before them, the constraints picked a register 25.5 ps early at SS
+# on the third pass, and every input path read that much too well.
+read_constraints
 
 set report $::env(OUT)/reports/6_final.txt
 report_wns -max > $report

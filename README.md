@@ -90,13 +90,14 @@ Closed:
   flush, clock tree at SS, TT and FF, layout, floorplan and placement.
 
 Open:
-- Setup at SS, -11.0 ps on 64 paths from `m_px_tready` (run 07). The
-  flow times SS and FF in one session, where each port budget takes as
-  reference the register nearest the mean arrival at both corners. That
-  register lay 25.5 ps earlier at SS than the one sign-off picks with SS
-  alone, so the flow read these paths at +14.6 ps and never repaired
-  them. The ECO's setup margin (12 ps) selected no endpoint in this
-  version of the repair. A setup step timed at SS alone is the next fix.
+- Setup at SS, -11.0 ps on 64 paths from `m_px_tready` (run 07). Each
+  port budget counts from a reference register chosen when the
+  constraints are read, and the flow read them before the parasitics, so
+  its reference lay 25.5 ps earlier than sign-off's and no stage saw these
+  paths. The final report and the ECO stage now read the parasitics
+  first, and the final report then equals sign-off's figures within
+  4 ps of TNS (run 07). The stages from the clock tree to global routing
+  still read the constraints first, which the next pass must change.
 - Hold at FF (-0.34 ps, 2 endpoints) and the slew at one pass-through
   register input (334.5 ps), which the ECO stage repairs; its routed
   result awaits a whole sign-off run.
