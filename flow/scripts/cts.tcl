@@ -94,8 +94,8 @@ foreach name {clk axil_clk} {
 
 # Port budgets against the built tree
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_constraints
 
 # Every crossing is timed within one core period, so the shorter tree is
 # delayed at its root until its mean register latency meets the longer one.

@@ -4,10 +4,9 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
-load_design 5_1_shift_hold
+load_design 5_1_shift_hold func global_routing
 
 # Functional timing after the shift-mode hold repair
-estimate_parasitics -global_routing
 set report $::env(OUT)/reports/5_detail_route.txt
 report_wns -max > $report
 report_tns -max >> $report

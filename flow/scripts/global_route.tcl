@@ -4,12 +4,11 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
-load_design 4_1_cts
+load_design 4_1_cts func placement
 
 # Slew and capacitance on the placed tree, ahead of routing. Inside the
 # incremental routing below, repair_design left the router's edge usage
 # corrupt (GRT-0229), so it runs here.
-estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement

@@ -46,11 +46,23 @@ proc read_rc {} {
   set_layer_rc -layer M9 -resistance $::env(M9_RESISTANCE) -capacitance 0.1
 }
 
-proc load_design {stage {mode func}} {
+# The port budgets take as reference the register nearest the mean clock
+# arrival when the constraints are read, so once the tree is built the
+# parasitics come first. Read before them, the reference lay 25.5 ps early.
+proc load_design {stage {mode func} {parasitics none}} {
   read_libraries
   read_db $::env(OUT)/$stage.odb
-  read_constraints $mode
   read_rc
+  switch -- $parasitics {
+    placement {
+      estimate_parasitics -placement
+    }
+    global_routing {
+      set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+      estimate_parasitics -global_routing
+    }
+  }
+  read_constraints $mode
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

@@ -4,10 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
-load_design 5_1_global_route shift
-
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-estimate_parasitics -global_routing
+load_design 5_1_global_route shift global_routing
 
 set report $::env(OUT)/reports/5_shift_hold.txt
 report_wns -min > $report
