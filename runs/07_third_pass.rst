@@ -122,11 +122,11 @@ at 238.9 ps, behind a clock gate, where sign-off, with its parasitics
 read first, chose ``cr16[15]`` at 264.4 ps. Every input path then read
 25.5 ps better in the flow, and the paths from ``m_px_tready`` were never
 repaired. The final report and the ECO stage now read the parasitics
-first. The stages from the clock tree to global routing still read the
-constraints before their estimate, so their port paths are judged on a
-reference chosen without wires. Their figures before routing are
-therefore not those of sign-off, and the next pass must read the
-estimate first there too. In the FF hold of the crossings, 40 ps apart in
+first, and so, since commit 15c6374, do the stages from the clock tree
+to detailed routing, which read their estimate first. Those stages have
+not yet been run in that order. Loaded so, the global-route database of
+this pass reads setup at -12.75 ps (TNS -752 ps), where the stage had
+reported -9.2 ps (TNS -79 ps). In the FF hold of the crossings, 40 ps apart in
 run 04, the flow and sign-off now agree.
 
 Own checks on this database: layout 52.11% utilization and 8.78% SLVT,

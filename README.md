@@ -94,10 +94,12 @@ Open:
   port budget counts from a reference register chosen when the
   constraints are read, and the flow read them before the parasitics, so
   its reference lay 25.5 ps earlier than sign-off's and no stage saw these
-  paths. The final report and the ECO stage now read the parasitics
+  paths. Every stage after the clock tree now reads its parasitics
   first, and the final report then equals sign-off's figures within
-  4 ps of TNS (run 07). The stages from the clock tree to global routing
-  still read the constraints first, which the next pass must change.
+  4 ps of TNS on run 07's database. The stages from the clock tree to
+  detailed routing have not yet been run in that order; on run 07's
+  global-route database it reads setup at -12.75 ps where the stage had
+  reported -9.2 ps.
 - Hold at FF (-0.34 ps, 2 endpoints) and the slew at one pass-through
   register input (334.5 ps), which the ECO stage repairs; its routed
   result awaits a whole sign-off run.
