@@ -97,3 +97,13 @@ figure that the stage does not give.
      - 0 router, 0 deck markers
      - 11,712 (52.11%)
      - Third pass and its sign-off before the ECO
+   * - 08
+     - 195e6cc
+     - ECO func session, detailed routing not finished
+     - +12.0 (resizer, before routing)
+     - 0
+     - met (resizer, before routing)
+     - --
+     - 582 (second iteration)
+     - --
+     - ECO on the routed third pass

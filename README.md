@@ -34,10 +34,12 @@ the outline is fixed at 122.418 x 183.600 um of core (section 8.1).
 The ECO stage on the routed block is now part of `make gds`. It runs
 in three sessions (extraction, func, shift), repairs slew, setup and hold
 with the extracted parasitics read into both corners, and routes again
-only the nets whose pins changed. On the third pass its func step found
-4 slew misses and 145 hold endpoints and changed 201 cells and 419 nets.
-Its result has not yet been through a whole sign-off run, so every figure
-below is from the database before the ECO.
+only the nets whose pins changed. On the third pass, with the parasitics
+read first, its func session repaired setup from -11.0 ps to +12.0 ps
+and hold with 65 buffers, and took the wires of 258 of 74,760 nets (run
+08). Its detailed routing takes about ten minutes an iteration on this
+block and had not finished at this stop, so every figure below is from
+the database before the ECO.
 
 The table below holds the targets against the measured results. Sign-off
 figures come from the whole `signoff run` on the third pass (run 07,
