@@ -118,7 +118,8 @@ Open:
   had nothing left under them (removed since), and its figures were not
   recorded with `--record`.
 - The whole-die run of the flow's KLayout deck covered the supply grid
-  alone (run 06). Its run over the routed GDS had not finished.
+  alone (run 06, 32 minutes). Its run over the routed GDS of run 07 was
+  stopped for time after 20 minutes, in the rules below M1.
 - Release 1.0 is not made, since the block is not closed.
 
 Noticed and left alone: the model's case generator hangs when asked for
@@ -166,5 +167,6 @@ The flow runs at 8 threads (`THREADS` in `flow/config.mk`) and detailed
 routing at 12 (`DRT_THREADS`), and its results repeat exactly at those
 counts only. On this machine the third pass took about three hours to
 GDS, 45 minutes of them in detailed routing, and the whole sign-off run
-about 20 minutes. `make test` took 32 minutes on a clean clone with 3
-threads while the flow ran beside it.
+about 20 minutes. CI (`.ci/run`, which calls `make test`) passed in 23
+minutes on a clean clone of commit bf219d4 with an empty HOME, while an
+ECO run shared the machine.
