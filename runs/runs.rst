@@ -104,6 +104,6 @@ figure that the stage does not give.
      - 0
      - met (resizer, before routing)
      - --
-     - 582 (second iteration)
+     - 1,607 (third iteration)
      - --
      - ECO on the routed third pass
