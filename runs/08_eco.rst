@@ -60,9 +60,9 @@ swaps, and hold by 65 buffers.
 Detailed routing of the 258 nets ran over the whole die on 12 threads,
 about ten minutes an iteration. The first three iterations counted
 1,017, 582 and 1,607 violations, the third with the wider search that the
-router opens at that point. Many lie near the clock root nets, whose
-non-default spacing a fresh router session reports against the rails.
-The session had not finished when this record was written, so
+router opens at that point. Where they lie was not read. On the
+development block, a fresh router session reported the clock root nets'
+non-default spacing against the rails in the same way. The session had not finished when this record was written, so
 neither the count of nets that kept their wires nor the timing after
 routing is known yet, and the shift session was not run. On a block of
 14,327 cells, the same mechanics routed 69 of 16,447 nets again in the
