@@ -119,7 +119,7 @@ Open:
   recorded with `--record`.
 - The whole-die run of the flow's KLayout deck covered the supply grid
   alone (run 06, 32 minutes). Its run over the routed GDS of run 07 was
-  stopped for time after 20 minutes, in the rules below M1.
+  stopped for time after 20 minutes, still in the front-end rules.
 - Release 1.0 is not made, since the block is not closed.
 
 Noticed and left alone: the model's case generator hangs when asked for
