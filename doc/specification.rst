@@ -684,6 +684,8 @@ M9 straps. It read this grid at 1.15% on VDD and 1.13% on VSS at 50.1 mW
 (record 06), and the grid of run 04 at 7.68%, which sign-off read at
 5.78%. The drop grows in proportion to the current, so by the estimate
 the grid holds 2% up to about 100 mW, and at 80 mW it reads 1.5%.
+Sign-off read the routed grid at 0.73% on VDD and 0.82% on VSS at
+50.2 mW (run 07).
 
 8.4 Clock trees
 ---------------
