@@ -143,9 +143,15 @@ $(eval $(call stage,antenna,$(OUT)/5_3_antenna.odb, \
   $(ROUTE_VARS) $(KIT_VARS), \
   $(OPENROAD) $(SCRIPTS)/antenna.tcl))
 
+$(eval $(call stage,fill,$(OUT)/5_4_fill.odb, \
+  $(OUT)/5_3_antenna.odb $(SCRIPTS)/fill.tcl $(TCL_COMMON), \
+  $(FILL_VARS) $(KIT_VARS), \
+  $(OPENROAD) $(SCRIPTS)/fill.tcl))
+
 # ECO on the routed block: extraction, then repair and routing of the
 # changed nets in func and in shift mode, each in a session of its own.
-# The shift step places the fill.
+# The shift step places the fill. Its detailed routing has not yet
+# converged on this block, so it stays out of the chain to GDS.
 $(eval $(call stage,eco_extract,$(OUT)/5_3_antenna.spef, \
   $(OUT)/5_3_antenna.odb $(SCRIPTS)/eco.tcl $(TCL_COMMON), \
   $(ROUTE_VARS) $(ECO_VARS) $(KIT_VARS), \
@@ -162,7 +168,7 @@ $(eval $(call stage,eco_shift,$(OUT)/5_5_eco.odb, \
   ECO_STEP=shift $(OPENROAD) $(SCRIPTS)/eco.tcl))
 
 $(eval $(call stage,final,$(OUT)/6_final.odb, \
-  $(OUT)/5_5_eco.odb $(SCRIPTS)/final.tcl $(TCL_COMMON), \
+  $(OUT)/5_4_fill.odb $(SCRIPTS)/final.tcl $(TCL_COMMON), \
   $(KIT_VARS) REPORT_PATHS CUT_RESISTANCE, \
   $(OPENROAD) $(SCRIPTS)/final.tcl))
 

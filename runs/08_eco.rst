@@ -58,16 +58,23 @@ The 396 endpoints are those within the 5 ps margin. Setup reached
 swaps, and hold by 65 buffers.
 
 Detailed routing of the 258 nets ran over the whole die on 12 threads,
-about ten minutes an iteration. The first three iterations counted
-1,017, 582 and 1,607 violations, the third with the wider search that the
-router opens at that point. Where they lie was not read. On the
-development block, a fresh router session reported the clock root nets'
-non-default spacing against the rails in the same way. The session had not finished when this record was written, so
-neither the count of nets that kept their wires nor the timing after
-routing is known yet, and the shift session was not run. On a block of
-14,327 cells, the same mechanics routed 69 of 16,447 nets again in the
-func session and kept the wires of 16,378, with 8, 8, 8 and 0 violations
-by iteration.
+about ten minutes an iteration, and did not converge::
+
+   [INFO DRT-0199]   Number of violations = 1017.
+   [INFO DRT-0199]   Number of violations = 582.
+   [INFO DRT-0199]   Number of violations = 1607.
+   [INFO DRT-0199]   Number of violations = 1165.
+   [INFO DRT-0199]   Number of violations = 2180.
+
+It was stopped after the fifth iteration, so neither the count of nets
+that kept their wires nor the timing after routing is known, and the
+shift session was not run. Where the violations lie was not read. On a
+development block of 14,327 cells the same mechanics routed 69 of 16,447
+nets again and kept the wires of 16,378, with 8, 8, 8 and 0 violations
+by iteration. The cause on this block was not found, and the stage
+stays out of the chain to GDS (``make eco`` runs it). The next trial must
+read the violation report of the first iterations before it routes
+again.
 
 ===========================  ==============  ================
 Figure                       Before the ECO  After repair
@@ -79,4 +86,4 @@ Nets to route again          --              258 of 74,760
 ===========================  ==============  ================
 
 The figures after repair are the resizer's, on the parasitics of the
-database before the ECO, and await extraction of the routed result.
+database before the ECO. They were not checked after routing.

@@ -99,11 +99,11 @@ figure that the stage does not give.
      - Third pass and its sign-off before the ECO
    * - 08
      - 195e6cc
-     - ECO func session, detailed routing not finished
+     - ECO func session, detailed routing stopped (not converging)
      - +12.0 (resizer, before routing)
      - 0
      - met (resizer, before routing)
      - --
-     - 1,607 (third iteration)
+     - 2,180 (fifth iteration)
      - --
      - ECO on the routed third pass

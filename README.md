@@ -31,15 +31,15 @@ FF by 0.34 ps at one SRAM address pin, and the slew at one pass-through
 register input. The RTL is frozen (specification, section 10.5), and
 the outline is fixed at 122.418 x 183.600 um of core (section 8.1).
 
-The ECO stage on the routed block is now part of `make gds`. It runs
-in three sessions (extraction, func, shift), repairs slew, setup and hold
+The ECO stage on the routed block (`make eco`) runs in three sessions (extraction, func, shift), repairs slew, setup and hold
 with the extracted parasitics read into both corners, and routes again
 only the nets whose pins changed. On the third pass, with the parasitics
 read first, its func session repaired setup from -11.0 ps to +12.0 ps
 and hold with 65 buffers, and took the wires of 258 of 74,760 nets (run
-08). Its detailed routing takes about ten minutes an iteration on this
-block and had not finished at this stop, so every figure below is from
-the database before the ECO.
+08). Its detailed routing took about ten minutes an iteration on this
+block and did not converge (1,017, 582, 1,607, 1,165 and 2,180
+violations), so it was stopped and the stage stays out of the chain to
+GDS. Every figure below is from the database before the ECO.
 
 The table below holds the targets against the measured results. Sign-off
 figures come from the whole `signoff run` on the third pass (run 07,
@@ -103,8 +103,9 @@ Open:
   global-route database it reads setup at -12.75 ps where the stage had
   reported -9.2 ps.
 - Hold at FF (-0.34 ps, 2 endpoints) and the slew at one pass-through
-  register input (334.5 ps), which the ECO stage repairs; its routed
-  result awaits a whole sign-off run.
+  register input (334.5 ps), which the ECO stage repairs. Its detailed
+  routing of the 258 changed nets did not converge on this block (run
+  08), and the cause has not been read.
 - The difference of the two clock trees' mean insertion: +23.7 ps at SS,
   +13.3 ps at TT and +7.0 ps at FF. The specification derives a budget of
   0 ps from the constraints (section 8.4), which no real pair of trees
@@ -154,7 +155,8 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through global placement and scan stitching with the placement, early sign-off and floorplan checks |
-| `make gds` | The flow from synthesis to GDS in `build/cortona_hdrc`, the ECO steps on the routed block included |
+| `make gds` | The flow from synthesis to GDS in `build/cortona_hdrc` |
+| `make eco` | Repair with extracted parasitics on the routed block and routing of the changed nets only (not yet part of `make gds`) |
 | `make signoff` | `make gds` and `make views`, then the whole `signoff run` with `--record`, then every own check of the routed block |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the routed block in `build/cortona_hdrc/views` |
 | `make model-check`, `make abutment-check` | The exit checks of the views (integration notes, section 4) |
