@@ -31,9 +31,10 @@ FF by 0.34 ps at one SRAM address pin, and the slew at one pass-through
 register input. The RTL is frozen (specification, section 10.5), and
 the outline is fixed at 122.418 x 183.600 um of core (section 8.1).
 
-The ECO stage on the routed block (`make eco`) runs in three sessions (extraction, func, shift), repairs slew, setup and hold
-with the extracted parasitics read into both corners, and routes again
-only the nets whose pins changed. On the third pass, with the parasitics
+The ECO stage on the routed block (`make eco`) runs in three sessions
+(extraction, func, shift), repairs slew, setup and hold with the
+extracted parasitics read into both corners, and routes again only the
+nets whose pins changed. On the third pass, with the parasitics
 read first, its func session repaired setup from -11.0 ps to +12.0 ps
 and hold with 65 buffers, and took the wires of 258 of 74,760 nets (run
 08). Its detailed routing took about ten minutes an iteration on this
