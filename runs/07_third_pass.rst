@@ -135,3 +135,11 @@ failed on the difference of the trees' mean insertion (section 8.4),
 +23.7 ps at SS, +13.3 ps at TT and +7.0 ps at FF against a budget of 0 ps.
 The ``clk`` tree read 251.8 ps of mean insertion at SS and the
 ``axil_clk`` tree 275.5 ps, both within their limits.
+
+On this database the fault targets of the own checks failed as they
+must: ``clock-check-fault``, ``clock-check-balance-fault``,
+``scan-flush-fault``, ``layout-check-fault``, and, on its views,
+``model-check-fault``, ``abutment-check-fault-pin`` and
+``abutment-check-fault-skew``. The views passed ``make model-check``
+(worst difference 0.9 ps over 8,064 arcs) and ``make abutment-check``
+with 50 ps of skew between neighbours.
