@@ -16,10 +16,15 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 # The two pins are driven apart, so the paths between them keep the 30 ps
 # that the functional mode allows.
-set_clock_uncertainty -from clk      -to axil_clk -setup 55
-set_clock_uncertainty -from axil_clk -to clk      -setup 55
-set_clock_uncertainty -from clk      -to axil_clk -hold  38
-set_clock_uncertainty -from axil_clk -to clk      -hold  38
+# On top of that, 12 ps allow for the difference of the two trees' mean
+# insertion inside the block: the axil_clk root delay is mostly cell delay
+# and the clk tree has more wire, so the difference falls by about 17 ps
+# from SS to FF and, centred, stays within about 9 ps (specification,
+# section on clock trees).
+set_clock_uncertainty -from clk      -to axil_clk -setup 67
+set_clock_uncertainty -from axil_clk -to clk      -setup 67
+set_clock_uncertainty -from clk      -to axil_clk -hold  50
+set_clock_uncertainty -from axil_clk -to clk      -hold  50
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

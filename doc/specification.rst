@@ -80,16 +80,17 @@ rising edge of ``axil_clk`` lies within 30 ps of a rising edge of ``clk`` at
 the pins. Both clocks are created on their ports and timed together, so
 every path between the domains is a timed single-core-period path and no
 synchronizer is needed. The 30 ps is added to the uncertainty between the
-two clocks, for setup and hold.
+two clocks, for setup and hold, and so are 12 ps for the difference of the
+two clock trees inside the block (section 8.4).
 
 The table lists the clocks of each mode.
 
 =======  ============  ====================  ============  ==============
 Mode     Clock         Period                Uncertainty   Between clocks
 =======  ============  ====================  ============  ==============
-func     ``clk``       841.7 ps (1.188 GHz)  8 / 25 ps     38 / 55 ps
-func     ``axil_clk``  1683.4 ps (594 MHz)   8 / 25 ps     38 / 55 ps
-shift    both          5.0 ns (200 MHz)      8 / 25 ps     38 / 55 ps
+func     ``clk``       841.7 ps (1.188 GHz)  8 / 25 ps     50 / 67 ps
+func     ``axil_clk``  1683.4 ps (594 MHz)   8 / 25 ps     50 / 67 ps
+shift    both          5.0 ns (200 MHz)      8 / 25 ps     50 / 67 ps
 =======  ============  ====================  ============  ==============
 
 Uncertainties are given as hold / setup. Logic on ``clk`` cannot tell which
@@ -695,34 +696,48 @@ the ``axil_clk`` tree from its pin east of it. Their insertion delays must
 stay within 350 ps and 420 ps at SS, and the skew of each within 80 ps.
 Every path between the domains is timed within one core period, so the
 tree with the smaller mean latency is delayed at its root until the two
-means agree within 4 ps at SS. Each SRAM clock pin hangs on the nearest leaf
-net of its own register tree, so that the macro is clocked with the
-registers it exchanges data with.
+means agree. Each SRAM clock pin hangs on the nearest leaf net of its own
+register tree, so that the macro is clocked with the registers it
+exchanges data with.
 
 The delay at the root of the ``axil_clk`` tree is a chain of small
-buffers, unlike the large buffers and long wires of the ``clk`` tree, so
-the two trees need not scale alike between corners. The hold uncertainty
-between the clocks is the ordinary 8 ps with the 30 ps at the pins
-added, and the timer applies it to the crossings in place of the 8 ps,
-not on top of it. The table derives the budget for the mean insertion
-delay of the ``axil_clk`` registers less that of the ``clk`` registers,
-which holds at SS, TT and FF.
+buffers, mostly cell delay, while the ``clk`` tree has large buffers and
+long wires. Cell delay scales more between corners than wire delay, so the
+difference of the two trees' mean insertion falls from SS to FF. On the
+third pass's routed block it was 23.7 ps at SS, 13.3 ps at TT and 7.0 ps at
+FF, a fall of about 17 ps. No choice of chain length makes it zero at both
+ends; centred, it stays within about 9 ps.
+
+The chain alternates two threshold flavours of one buffer footprint. A
+flavour can be exchanged without moving a cell or a wire, so the chain is
+trimmed three times: after legalization of the tree, on the global-route
+estimate, and on the routed block's extraction. Each trim sets as many
+buffers to the slower flavour as makes the larger of the differences at SS
+and FF smallest. One exchange moves the difference by about 3 ps at SS and
+1 ps at FF.
+
+The hold uncertainty between the clocks is the ordinary 8 ps with the
+30 ps at the pins and an allowance for the trees' difference added, and
+the timer applies it to the crossings in place of the 8 ps, not on top of
+it; the setup uncertainty between the clocks carries the same allowance.
+The table derives the budget for the mean insertion delay of the
+``axil_clk`` registers less that of the ``clk`` registers, which holds at
+SS, TT and FF.
 
 =========================================  ======
 Item                                       Hold
 =========================================  ======
-Uncertainty between the clocks             38 ps
+Uncertainty between the clocks             50 ps
 Edges apart at the pins                    30 ps
 Ordinary hold uncertainty                  8 ps
-Budget for the difference of the trees     0 ps
+Budget for the difference of the trees     12 ps
 =========================================  ======
 
-The constraints thus set no margin aside for the difference. The timer
-still sees it, because the clocks are propagated at every corner, and it
-shows in the hold slack of the crossings. A difference beyond the budget
-needs an allowance of the same size added to the uncertainty between the
-clocks, or a delay at the ``axil_clk`` root that scales like the ``clk``
-tree.
+The budget covers the centred difference of about 9 ps and one trim step
+at SS. The timer sees the difference too, because the clocks are
+propagated at every corner, and it shows in the slack of the crossings;
+the allowance keeps a crossing that is repaired at one corner met at the
+others while the difference moves within the budget.
 
 Cells use LVT, with SLVT on at most 25% of cells for the SoC's standby
 leakage.

@@ -196,15 +196,23 @@ SCAN_VARS              := SCAN_FLOP_FROM SCAN_FLOP_TO SCAN_CHAINS SCAN_ENABLE SC
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY   := 0.62
 export PLACE_PAD       := 1
-export SETUP_MARGIN_PS := 0
-export HOLD_MARGIN_PS  := 5
+# Hold: run 07's worst hold path read 5.3 ps better in the flow's routed
+# estimate than at sign-off, so repairs leave 8 ps. Setup: 5 ps for the
+# same estimate's error on the port paths.
+export SETUP_MARGIN_PS := 5
+export HOLD_MARGIN_PS  := 8
 export SLEW_MARGIN_PCT := 10
 export CAP_MARGIN_PCT  := 10
+# The pass-through nets cross the core. On run 07 one of 120 um from a
+# BUFx2 at the west pin reached 334.5 ps at SS after routing, against
+# 320 ps, though its estimate before routing lay inside the slew margin.
+# A repeater every 80 um keeps such nets near half the limit.
+export MAX_WIRE_UM     := 80
 export REPORT_PATHS    := 20
 
 PLACE_VARS             := PLACE_DENSITY PLACE_PAD DONT_USE_CELLS
 REPAIR_VARS            := SETUP_MARGIN_PS DONT_USE_CELLS SLVT_MAX_PCT TIE_HI TIE_LO SLEW_MARGIN_PCT \
-                          CAP_MARGIN_PCT
+                          CAP_MARGIN_PCT MAX_WIRE_UM
 REPORT_VARS            := REPORT_PATHS SLVT_MAX_PCT
 
 # ----------------------------------------------------------------------------
@@ -213,10 +221,12 @@ REPORT_VARS            := REPORT_PATHS SLVT_MAX_PCT
 export CTS_WIRE_LAYER  := M5
 export CTS_BUFFERS     := BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
-export CTS_DELAY_CELL  := BUFx2_ASAP7_75t_SL
+# The axil_clk root delay: one footprint in a fast and a slow flavour, so
+# that its chain can be trimmed by exchanging flavours (load.tcl)
+export CTS_DELAY_CELLS := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L
 export CTS_BALANCE_PS  := 4
 
-CTS_VARS               := CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_DELAY_CELL CTS_BALANCE_PS \
+CTS_VARS               := CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_DELAY_CELLS CTS_BALANCE_PS \
                           SETUP_MARGIN_PS HOLD_MARGIN_PS DONT_USE_CELLS PLACE_PAD
 
 # ----------------------------------------------------------------------------
@@ -230,7 +240,7 @@ export DRT_THREADS     := 12
 
 ROUTE_VARS             := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUST DRT_ITERATIONS SETUP_MARGIN_PS \
                           HOLD_MARGIN_PS PLACE_PAD DONT_USE_CELLS SLEW_MARGIN_PCT CAP_MARGIN_PCT \
-                          DRT_THREADS
+                          DRT_THREADS CTS_DELAY_CELLS MAX_WIRE_UM
 
 # ----------------------------------------------------------------------------
 # ECO on the routed block

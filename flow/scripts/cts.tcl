@@ -99,6 +99,9 @@ read_constraints
 
 # Every crossing is timed within one core period, so the shorter tree is
 # delayed at its root until its mean register latency meets the longer one.
+# The chain alternates the two flavours of CTS_DELAY_CELLS, so that the
+# trims after legalization, global routing and extraction can move it
+# either way.
 set latest 0.0
 foreach clock [all_clocks] {
   set latest [expr {max($latest, [mean_clock_arrival [get_name $clock] ss])}]
@@ -108,8 +111,9 @@ foreach clock [all_clocks] {
   set root [[[$block findBTerm $name] getNet] getName]
   set added 0
   while {$latest - [mean_clock_arrival $name ss] > $::env(CTS_BALANCE_PS)} {
+    set cell [lindex $::env(CTS_DELAY_CELLS) [expr {($added + 1) % 2}]]
     incr added
-    insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -net $root \
+    insert_buffer -buffer_cell $cell -net $root \
       -buffer_name ${name}_delay_$added -net_name ${name}_delay_net_$added
     estimate_parasitics -placement
   }
@@ -120,6 +124,10 @@ foreach clock [all_clocks] {
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement
 estimate_parasitics -placement
+
+# Legalization spreads the chain around the pin: on the third pass that
+# added 11.6 ps to the axil_clk tree at SS after the balance above
+trim_clock_balance $::env(OUT)/reports/4_cts_clock_trim.txt
 
 report_hold_classes $::env(OUT)/reports/4_cts_hold_before.txt ff
 repair_timing -setup -hold \

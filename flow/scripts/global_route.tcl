@@ -9,7 +9,8 @@ load_design 4_1_cts func placement
 # Slew and capacitance on the placed tree, ahead of routing. Inside the
 # incremental routing below, repair_design left the router's edge usage
 # corrupt (GRT-0229), so it runs here.
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
+  -max_wire_length $::env(MAX_WIRE_UM) -verbose
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement
 
@@ -21,6 +22,9 @@ global_route \
   -verbose
 
 estimate_parasitics -global_routing
+
+# The clock nets' routed estimate moves the trees' difference again
+trim_clock_balance $::env(OUT)/reports/5_global_route_clock_trim.txt
 
 # Repair on the routed estimate, then route again what the repair moved
 global_route -start_incremental

@@ -141,3 +141,104 @@ proc report_hold_classes {file scene} {
   }
   close $out
 }
+
+# ----------------------------------------------------------------------------
+# Trim of the axil_clk root delay
+# ----------------------------------------------------------------------------
+# The axil_clk tree is delayed at its root by a chain of buffers of one
+# footprint in two threshold flavours (CTS_DELAY_CELLS: fast, then slow).
+# Exchanging a buffer's flavour moves the tree's insertion without moving a
+# cell or a wire, so the chain can be trimmed on a placed, globally routed
+# or routed database alike. The chain is mostly cell delay and the clk tree
+# has a larger share of wire, so their difference falls from SS to FF; the
+# trim sets as many buffers to the slow flavour as makes the larger of the
+# two corners' differences smallest (specification, section on clock trees).
+proc clock_differences {} {
+  set result {}
+  foreach corner {ss ff} {
+    lappend result [expr {[mean_clock_arrival axil_clk $corner] - [mean_clock_arrival clk $corner]}]
+  }
+  return $result
+}
+
+proc delay_chain {} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^axil_clk_delay_(\d+)$} [$inst getName] -> index]} {
+      lappend chain [list $index $inst]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $chain] {lindex $item 1}]
+}
+
+proc set_delay_chain {chain slow} {
+  lassign $::env(CTS_DELAY_CELLS) fast_name slow_name
+  set fast_master [[ord::get_db] findMaster $fast_name]
+  set slow_master [[ord::get_db] findMaster $slow_name]
+  if {$fast_master eq "NULL" || $slow_master eq "NULL"} {
+    utl::error FLW 40 "delay cells $::env(CTS_DELAY_CELLS) not in the libraries"
+  }
+  set index 0
+  foreach inst $chain {
+    set master [expr {$index < $slow ? $slow_master : $fast_master}]
+    if {[[$inst getMaster] getName] ne [$master getName]} {
+      $inst swapMaster $master
+    }
+    incr index
+  }
+}
+
+proc trim_clock_balance {report} {
+  set chain [delay_chain]
+  set count [llength $chain]
+  if {!$count} {
+    utl::error FLW 41 "no axil_clk delay chain to trim"
+  }
+  set out [open $report a]
+  set measured [dict create]
+  foreach slow [list 0 $count] {
+    set_delay_chain $chain $slow
+    dict set measured $slow [clock_differences]
+    puts $out [format "trial: %2d of %2d slow, difference %6.1f ps at SS, %6.1f ps at FF" \
+      $slow $count {*}[dict get $measured $slow]]
+  }
+
+  # The steps are nearly even, so the count is first found on the line
+  # between the two ends, then its neighbours are measured
+  lassign [dict get $measured 0] fast_ss fast_ff
+  lassign [dict get $measured $count] slow_ss slow_ff
+  set best 0
+  set best_cost inf
+  for {set slow 0} {$slow <= $count} {incr slow} {
+    set ss [expr {$fast_ss + ($slow_ss - $fast_ss) * $slow / double($count)}]
+    set ff [expr {$fast_ff + ($slow_ff - $fast_ff) * $slow / double($count)}]
+    set cost [expr {max(abs($ss), abs($ff))}]
+    if {$cost < $best_cost} {
+      set best $slow
+      set best_cost $cost
+    }
+  }
+  foreach slow [list [expr {$best - 1}] $best [expr {$best + 1}]] {
+    if {$slow < 0 || $slow > $count || [dict exists $measured $slow]} continue
+    set_delay_chain $chain $slow
+    dict set measured $slow [clock_differences]
+    puts $out [format "trial: %2d of %2d slow, difference %6.1f ps at SS, %6.1f ps at FF" \
+      $slow $count {*}[dict get $measured $slow]]
+  }
+  set best_cost inf
+  dict for {slow figures} $measured {
+    lassign $figures ss ff
+    set cost [expr {max(abs($ss), abs($ff))}]
+    if {$cost < $best_cost} {
+      set best $slow
+      set best_cost $cost
+    }
+  }
+  set_delay_chain $chain $best
+  lassign [clock_differences] ss ff
+  set line [format "chosen: %2d of %2d slow, difference %6.1f ps at SS, %6.1f ps at FF" \
+    $best $count $ss $ff]
+  puts $out $line
+  close $out
+  utl::info FLW 42 "axil_clk delay chain $line"
+}

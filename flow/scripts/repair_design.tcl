@@ -17,7 +17,8 @@ foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
+  -max_wire_length $::env(MAX_WIRE_UM) -verbose
 
 report_floating_nets -verbose
 save_design 3_4_repair_design

@@ -3,10 +3,10 @@
 # ============================================================================
 
 # Limits in ps. Insertion and skew hold at SS, the balance at every corner.
-# The hold uncertainty between the clocks leaves the balance no margin.
+# The uncertainty between the clocks carries 12 ps for the balance.
 set insertion_limit [dict create clk 350 axil_clk 420]
 set skew_limit      80
-set balance_budget  0
+set balance_budget  12
 
 set corners  {ss tt ff}
 set failures {}

@@ -18,9 +18,9 @@ if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
 # chain scales between corners as the tree's own delay buffers do
 set net [[$bterm getNet] getName]
 for {set stage 1} {$stage <= $::env(FAULT_BUFFERS)} {incr stage} {
-  insert_buffer -net $net -buffer_cell $::env(CTS_DELAY_CELL) \
+  insert_buffer -net $net -buffer_cell [lindex $::env(CTS_DELAY_CELLS) 0] \
     -buffer_name root_fault_buffer_$stage -net_name root_fault_net_$stage
 }
-puts "root_fault: $::env(FAULT_BUFFERS) $::env(CTS_DELAY_CELL) at the $clock pin on $net"
+puts "root_fault: $::env(FAULT_BUFFERS) [lindex $::env(CTS_DELAY_CELLS) 0] at the $clock pin on $net"
 
 write_db $::env(FAULT_DB)
