@@ -17,6 +17,8 @@ export FLOW_DIR        ?= flow
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------
+# The machine's OpenROAD flow installation, unless the environment names one
+export FLOW_HOME       ?= /opt/orfs/flow
 export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR                := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR                := $(PLATFORM_DIR)/lef

@@ -128,6 +128,8 @@ estimate_parasitics -placement
 # Legalization spreads the chain around the pin: on the third pass that
 # added 11.6 ps to the axil_clk tree at SS after the balance above
 trim_clock_balance $::env(OUT)/reports/4_cts_clock_trim.txt
+# The resizer stops on parasitics estimated before the exchanges (EST-0104)
+estimate_parasitics -placement
 
 report_hold_classes $::env(OUT)/reports/4_cts_hold_before.txt ff
 repair_timing -setup -hold \
