@@ -23,11 +23,6 @@ global_route \
 
 estimate_parasitics -global_routing
 
-# The clock nets' routed estimate moves the trees' difference again
-trim_clock_balance $::env(OUT)/reports/5_global_route_clock_trim.txt
-# The resizer stops on parasitics estimated before the exchanges (EST-0104)
-estimate_parasitics -global_routing
-
 # Repair on the routed estimate, then route again what the repair moved
 global_route -start_incremental
 repair_timing -setup -hold \
