@@ -100,8 +100,8 @@ read_constraints
 # Every crossing is timed within one core period, so the shorter tree is
 # delayed at its root until its mean register latency meets the longer one.
 # The chain alternates the two flavours of CTS_DELAY_CELLS, so that the
-# trims after legalization and on the routed block's extraction can move
-# it either way.
+# trims after legalization, global routing and extraction can move it
+# either way.
 set latest 0.0
 foreach clock [all_clocks] {
   set latest [expr {max($latest, [mean_clock_arrival [get_name $clock] ss])}]

@@ -23,6 +23,11 @@ global_route \
 
 estimate_parasitics -global_routing
 
+# The axil_clk delay chain is not trimmed here: after exchanges of its
+# flavours ahead of the incremental route below, repair_timing stopped with
+# 'inconsistent parasitics state' (EST-0104), even after a new estimate.
+# It is trimmed after the tree's legalization and on the extraction.
+
 # Repair on the routed estimate, then route again what the repair moved
 global_route -start_incremental
 repair_timing -setup -hold \
