@@ -143,14 +143,15 @@ $(eval $(call stage,antenna,$(OUT)/5_3_antenna.odb, \
   $(ROUTE_VARS) $(KIT_VARS), \
   $(OPENROAD) $(SCRIPTS)/antenna.tcl))
 
-# The axil_clk root delay, trimmed on the routed block's extraction
-$(eval $(call stage,clock_trim,$(OUT)/5_3_clock_trim.odb, \
-  $(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna.spef $(SCRIPTS)/clock_trim.tcl $(TCL_COMMON), \
+# The axil_clk root delay and the drivers of nets over the slew limit,
+# trimmed by threshold flavour on the routed block's extraction
+$(eval $(call stage,trim,$(OUT)/5_3_trim.odb, \
+  $(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna.spef $(SCRIPTS)/trim.tcl $(TCL_COMMON), \
   $(ROUTE_VARS) $(KIT_VARS), \
-  $(OPENROAD) $(SCRIPTS)/clock_trim.tcl))
+  $(OPENROAD) $(SCRIPTS)/trim.tcl))
 
 $(eval $(call stage,fill,$(OUT)/5_4_fill.odb, \
-  $(OUT)/5_3_clock_trim.odb $(SCRIPTS)/fill.tcl $(TCL_COMMON), \
+  $(OUT)/5_3_trim.odb $(SCRIPTS)/fill.tcl $(TCL_COMMON), \
   $(FILL_VARS) $(KIT_VARS), \
   $(OPENROAD) $(SCRIPTS)/fill.tcl))
 

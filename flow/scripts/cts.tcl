@@ -100,8 +100,8 @@ read_constraints
 # Every crossing is timed within one core period, so the shorter tree is
 # delayed at its root until its mean register latency meets the longer one.
 # The chain alternates the two flavours of CTS_DELAY_CELLS, so that the
-# trims after legalization, global routing and extraction can move it
-# either way.
+# trims after legalization and on the routed block's extraction can move
+# it either way.
 set latest 0.0
 foreach clock [all_clocks] {
   set latest [expr {max($latest, [mean_clock_arrival [get_name $clock] ss])}]
@@ -127,6 +127,7 @@ estimate_parasitics -placement
 
 # Legalization spreads the chain around the pin: on the third pass that
 # added 11.6 ps to the axil_clk tree at SS after the balance above
+close [open $::env(OUT)/reports/4_cts_clock_trim.txt w]
 trim_clock_balance $::env(OUT)/reports/4_cts_clock_trim.txt
 # The resizer stops on parasitics estimated before the exchanges (EST-0104)
 estimate_parasitics -placement

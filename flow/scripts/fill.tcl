@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
-load_design 5_3_clock_trim
+load_design 5_3_trim
 
 filler_placement $::env(FILL_CELLS)
 global_connect

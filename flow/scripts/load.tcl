@@ -148,11 +148,15 @@ proc report_hold_classes {file scene} {
 # The axil_clk tree is delayed at its root by a chain of buffers of one
 # footprint in two threshold flavours (CTS_DELAY_CELLS: fast, then slow).
 # Exchanging a buffer's flavour moves the tree's insertion without moving a
-# cell or a wire, so the chain can be trimmed on a placed, globally routed
-# or routed database alike. The chain is mostly cell delay and the clk tree
-# has a larger share of wire, so their difference falls from SS to FF; the
-# trim sets as many buffers to the slow flavour as makes the larger of the
-# two corners' differences smallest (specification, section on clock trees).
+# cell or a wire, so the chain can be trimmed on a placed or a routed
+# database alike. Inside an incremental global route the exchanges leave
+# the resizer with 'inconsistent parasitics state' (EST-0104), even after a
+# new estimate, so the chain is trimmed after legalization of the tree and
+# on the routed block's extraction only. The chain is mostly cell delay and
+# the clk tree has a larger share of wire, so their difference falls from
+# SS to FF; the trim sets as many buffers to the slow flavour as makes the
+# larger of the two corners' differences smallest (specification, section
+# on clock trees).
 proc clock_differences {} {
   set result {}
   foreach corner {ss ff} {
