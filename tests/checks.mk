@@ -75,11 +75,14 @@ clock-check-fault:
 	  | grep -x -F -f $(OWN_CHECKS)/clock_delayed.pins
 	@echo "the clock check failed the delayed leaf, as it must"
 
-# Four delay buffers at the axil_clk pin must fail the balance at every corner
+# Eight delay buffers at the axil_clk pin must fail the balance at every
+# corner. Four, enough against the former budget of 0 ps, moved the FF
+# difference of run 09 by 18.5 ps, from -6.9 ps to +11.7 ps, inside the
+# budget of 12 ps, so the fault no longer failed at FF.
 .PHONY: clock-check-balance-fault
 clock-check-balance-fault:
 	@mkdir -p $(OWN_CHECKS)
-	CHECK_DB=$(FINAL_DB) FAULT_DB=$(OWN_CHECKS)/clock_unbalanced.odb FAULT_CLOCK=axil_clk FAULT_BUFFERS=4 \
+	CHECK_DB=$(FINAL_DB) FAULT_DB=$(OWN_CHECKS)/clock_unbalanced.odb FAULT_CLOCK=axil_clk FAULT_BUFFERS=8 \
 	  $(OPENROAD) tests/clock_tree/root_fault.tcl
 	@if CHECK_DB=$(OWN_CHECKS)/clock_unbalanced.odb $(OPENROAD) tests/clock_tree/check_clock_tree.tcl \
 	      > $(OWN_CHECKS)/clock_unbalanced.log 2>&1; then \
