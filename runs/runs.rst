@@ -107,3 +107,13 @@ figure that the stage does not give.
      - 2,180 (fifth iteration)
      - --
      - ECO on the routed third pass
+   * - 09
+     - 7e730df
+     - GDS, whole sign-off run; then the trim stage's slew repair (75373ec)
+     - +11.7 (sign-off)
+     - 0
+     - +2.9 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 11,783 (52.43%)
+     - Fourth pass, trimmed on the routed block
