@@ -103,9 +103,10 @@ The path from the ``pt_out`` register of one instance to the ``pt_in``
 register of the next must fit in 816.7 ps, the period less the setup
 uncertainty, and each instance takes 408 ps of it (section 5). The
 ``clk`` pins of neighbouring instances may be skewed by at most 50 ps
-either way. On the views of run 07, four instances in a row met hold at
-FF up to 71.8 ps of skew, and the allowance keeps 10 ps for each of the
-two models in a path (``make abutment-check``).
+either way. On the views of run 09, four instances in a row met hold at
+FF up to 66.1 ps of skew (16.1 ps of hold slack at 50 ps), and the
+allowance keeps 10 ps for each of the two models in a path
+(``make abutment-check``).
 
 3.3 Supply pins
 ---------------
@@ -122,7 +123,7 @@ the grid is given in section 8.3 of the specification.
 
 The block's own share of the static drop, from its M9 pins to the cells
 at SS in ``func``, was 0.73% on VDD (4.6 mV) and 0.82% on VSS (5.2 mV) in
-run 07, against the specification's 2% per rail. The chip's grid must
+run 09, against the specification's 2% per rail. The chip's grid must
 keep its own drop to the M9 straps within the rest of its budget.
 
 4. Clocks and resets
@@ -132,20 +133,23 @@ keep its own drop to the M9 straps within the rest of its budget.
 ``axil_clk``, and each rising edge of ``axil_clk`` must lie within 30 ps
 of the coincident rising edge of ``clk`` at the pins. The constraints add
 the 30 ps to the uncertainty between the clocks, so the block's timing
-holds only while the SoC keeps to it. In ``shift`` both pins carry the
-200 MHz shift clock.
+holds only while the SoC keeps to it, and add 12 ps more for the
+difference of the block's two trees (specification, section 8.4): 50 ps
+for hold and 67 ps for setup between the clocks. In ``shift`` both pins
+carry the 200 MHz shift clock.
 
 The block's own trees reached its registers with the insertion delays
-(latest register) and skews below at SS in run 07 (``make clock-check``).
+(latest register) and skews below at SS in run 09 (``make clock-check``).
 The Liberty models include them. The mean insertion of the ``axil_clk``
-registers lay 23.7 ps after that of the ``clk`` registers at SS, 13.3 ps
-at TT and 7.0 ps at FF, which the crossings' timing includes.
+registers lay 5.5 ps after that of the ``clk`` registers at SS, and 2.0 ps
+and 6.9 ps before it at TT and FF, within the 12 ps of the
+specification's budget; the crossings' timing includes it.
 
 ============  =================  ==========  =======  ======
 Clock         Insertion delay    Limit       Skew     Limit
 ============  =================  ==========  =======  ======
-``clk``       273.2 ps           350 ps      47.0 ps  80 ps
-``axil_clk``  285.9 ps           420 ps      13.7 ps  80 ps
+``clk``       271.5 ps           350 ps      45.0 ps  80 ps
+``axil_clk``  267.6 ps           420 ps      10.6 ps  80 ps
 ============  =================  ==========  =======  ======
 
 Both resets are active low and synchronous, and both pins are sampled on
@@ -183,9 +187,12 @@ Ports                                     Clock         func (ps)    shift (ps) 
 ========================================  ============  ===========  ============  ===========
 
 ``rst_n`` is sampled on ``axil_clk``, so its path inside the block takes
-the uncertainty between the clocks. In run 07 the input paths from
-``m_px_tready`` missed setup at SS by 11.0 ps (64 endpoints), and every
-other port budget was met at SS and FF. Hold was met on every port path.
+the uncertainty between the clocks. In run 09 every port budget was met
+at SS, TT and FF in both modes. The smallest hold slack of the block,
+2.9 ps at FF, lies on the ``pt_in`` inputs of the pass-through registers;
+flat timing at the top may read hold inside a block a few picoseconds
+worse than the block alone, which the abutment check (section 3.2) does
+not cover.
 
 6. Scan
 =======
@@ -197,7 +204,7 @@ south. ``scan_en`` high shifts the chains, and every clock gate opens on
 it. Shift runs at 200 MHz on both clock pins, with 1.0 ns outside on
 each scan port. In ``func``, ``scan_en`` must be held at 0.
 
-The table lists the chains of the routed netlist of run 07, as the scan
+The table lists the chains of the routed netlist of run 09, as the scan
 flush (``make scan-flush``) traced them. The scan flip-flops have only an
 inverted output, so a chain inverts when it holds an odd number of them.
 
@@ -217,23 +224,21 @@ Chains               Clock      Length   Inverting
 
 The kit gives only typical views of the four SRAM macros. The timing at
 SS and FF of every path into or out of a macro rests on those views,
-with a derate of 10%, and is an estimate. So are the power of 50.2 mW at
-SS on the workload (run 07) and the static drop, which counts each macro
+with a derate of 10%, and is an estimate. So are the power of 50.6 mW at
+SS on the workload (run 09) and the static drop, which counts each macro
 at 3 mW.
 
 7.2 Not checked
 ---------------
 
-The following was not checked, or failed, in run 07:
+The following was not checked in run 09:
 
-* Setup from ``m_px_tready``, which misses by 11.0 ps at SS (section 5),
-  hold by 0.34 ps at FF into one curve SRAM address, and the slew at one
-  ``pt_out`` register input (334.5 ps against 320 ps at SS).
-* The difference of the two trees' mean insertion, which the
-  specification's budget (section 8.4) does not allow (section 4).
-* DRC over the whole die. Sign-off ran the deck on a sample of windows,
-  and the flow's deck was run over the whole die on the supply grid
-  alone (``make klayout-drc``).
+* DRC over the whole die. Sign-off ran the deck on a sample of windows
+  (50 of 247 in each run), and the flow's deck was run over the whole die
+  on the supply grid alone (``make klayout-drc``). Its run over a routed
+  GDS stood still for over two hours at a front-end rule and was stopped.
 * LVS at transistor level. Sign-off traces the metal to the pins only.
 * The 30 ps between the clock pins and the skew between neighbouring
   instances, which the block's sign-off takes as given.
+* Hold at the top with flat timing. The block's smallest hold slack is
+  2.9 ps at FF, on the ``pt_in`` inputs (section 5).

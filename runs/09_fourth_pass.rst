@@ -133,6 +133,25 @@ Hold WNS at FF       +3.0 ps                     +2.943 ps
 Slew pins over, SS   26 before, 0 after          26, 0 after
 ===================  ==========================  ============
 
+Sign-off after the slew repair
+------------------------------
+
+With the trim stage's slew repair (commit 75373ec) rebuilt into this
+build folder (trim, fill, final and stream stages only), the views
+recommitted and the pending rows removed, the whole sign-off run with
+``--record`` (commit 961b9f0) gave::
+
+   SIGNOFF PASS cortona_hdrc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: setup_slack_ns=0.011739 hold_slack_ns=0.002943 power_mw=50.555
+            die_area_um2=23532 cell_area_um2=10255 wire_length_um=3.5152e+05 die_aspect=0.66638
+
+A second draw of the deck's windows (``--only drc --seed 1``) was clean
+too: two draws of 50 windows each, out of the die's 247, were clean on
+this database. The release run on this
+database (``signoff run --release``, commit dfafbf9, with these figures
+recorded) gave ``SIGNOFF PASS cortona_hdrc: 30 passed`` with the same
+figures: release 1.0.
+
 Clock trees
 -----------
 

@@ -117,3 +117,13 @@ figure that the stage does not give.
      - 0 router, 0 deck markers
      - 11,783 (52.43%)
      - Fourth pass, trimmed on the routed block
+   * - 10
+     - 75373ec
+     - ``make signoff`` from a clean checkout; detailed route done, sign-off running at this commit
+     - --
+     - --
+     - --
+     - 0
+     - 0 router
+     - --
+     - ``make signoff`` from a clean checkout
