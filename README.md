@@ -71,8 +71,8 @@ flip-flops (run 09).
 Closed:
 - Closure: setup, hold and slew met at SS, TT and FF in both modes, with
   the drop, DRC in sign-off's windows, LVS, the clock trees, equivalence,
-  gate-level simulation and every other check of the command (runs 09
-  and 10). The pending list is empty.
+  gate-level simulation and every other check of the command (run 09).
+  The pending list is empty.
 - Specification, interface, design review (DR-1 to DR-13, R-1 to R-4),
   bit-exact model, full RTL at `PIECES` = 2, and a twelve-run testbench,
   whose `core_reset` run also meets curve writes with a core reset and
