@@ -16,14 +16,33 @@ on run 09's database and with CI.
 Database
 --------
 
-The stages to global routing and the shift-mode hold repair gave files
-identical to run 09's (``5_1_global_route.odb`` and
-``5_1_shift_hold.odb`` by checksum). Its detailed route took 55 minutes and ended on 0 violations, as run 09's did, after the same count in its first iteration (14,992).
+The files compared by checksum equalled run 09's: the synthesized
+netlist, the databases after the grid, global placement, timing repair,
+global routing, the shift-mode hold repair, detailed routing and the trim
+stage, and the final DEF and netlist. The databases after detailed
+placement and the tree differ in their bytes, while the databases of the
+later stages are equal. The SPEF files differ only in their date line,
+and the GDS files only in the time stamps of their structures (978 bytes,
+six in each structure header, same size). Its
+detailed route took 55 minutes and ended on 0 violations, as run 09's did,
+after the same count in its first iteration (14,992), and the trim stage
+made the same choices (2 of 9 chain buffers slow, ``place19109`` to SL).
+Run 10 thus rebuilt run 09's layout, on which release 1.0 was made.
 
 Sign-off
 --------
 
-The sign-off step had not ended when this record was written.
+The whole sign-off run inside the command (``--record``) gave::
+
+   SIGNOFF PASS cortona_hdrc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   figures: setup_slack_ns=0.011739 hold_slack_ns=0.002943 power_mw=50.555 die_area_um2=23532
+            cell_area_um2=10255 wire_length_um=3.5152e+05 die_aspect=0.66638
+
+The lock check had nothing to compare, since the clone has no locked
+limits beside it; run 09's runs in the project folder passed it. The
+``rebuilt`` check found the committed LEF and Liberty equal to the views
+that the command rebuilt. The figures written to ``runs/signoff.csv``
+equal run 09's record.
 
 Own checks
 ----------

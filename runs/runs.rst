@@ -119,11 +119,11 @@ figure that the stage does not give.
      - Fourth pass, trimmed on the routed block
    * - 10
      - 75373ec
-     - ``make signoff`` from a clean checkout; detailed route done, sign-off running at this commit
-     - --
-     - --
-     - --
+     - ``make signoff`` from a clean checkout: GDS, views, whole sign-off run (PASS)
+     - +11.7 (sign-off)
      - 0
-     - 0 router
-     - --
+     - +2.9 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 11,783 (52.43%)
      - ``make signoff`` from a clean checkout

@@ -29,10 +29,9 @@ open item. The fourth pass (run 09, flow of commit 75373ec) was signed
 off in its build folder with `--record` (SIGNOFF PASS, 29 checks passed),
 and `signoff run --release` on that database passed (release 1.0, commit
 dfafbf9). `make signoff` from a clean checkout of commit 75373ec
-(run 10) rebuilt the block from synthesis: its files through the
-shift-mode hold stage were identical to run 09's, and its detailed route
-ended on 0 violations; its sign-off step had not ended at this commit
-(`runs/10_make_signoff.rst`). The RTL is frozen
+(run 10) rebuilt the same layout from synthesis (equal databases, DEF
+and netlist; GDS and SPEF differ only in time stamps), and its whole
+sign-off run with `--record` gave SIGNOFF PASS (28 checks passed; lock not applicable in the clone, which has no locked limits beside it) with the figures of run 09 (`runs/10_make_signoff.rst`). The RTL is frozen
 (specification, section 10.5), and the outline is 122.418 x 183.600 um of
 core (section 8.1).
 
