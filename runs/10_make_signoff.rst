@@ -47,7 +47,16 @@ equal run 09's record.
 Own checks
 ----------
 
-The own checks had not run when this record was written. The checkout
-plants four buffers in ``clock-check-balance-fault``, which on run 09's
-database stayed inside the 12 ps budget at FF (+11.7 ps), so that target
-is expected to fail; commit 542e45d plants eight.
+The own checks that followed gave ``checks: 12 passed, 1 failed``:
+``clock-check`` (the trees at SS, TT and FF, the difference within
+12 ps), ``scan-flush`` (16 chains, 8,379 flip-flops), ``layout-check``
+(52.43%, SLVT 9.81%), ``reset-check``, ``model-check`` and
+``abutment-check`` passed, and so did the fault targets but one.
+``clock-check-balance-fault`` failed: the checkout plants four buffers at
+the ``axil_clk`` pin, which moved the FF difference only to +11.7 ps,
+inside the budget, so the clock check rightly passed the fault there.
+Commit 542e45d plants eight, and on run 09's database (the same layout)
+the clock check then failed at SS, TT and FF (+105.1, +68.6 and
++47.1 ps), as the target requires. The command therefore exited 1. It
+took 147 minutes from the empty build folder to the last check, while
+other runs shared the machine.

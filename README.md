@@ -70,8 +70,8 @@ flip-flops (run 09).
 Closed:
 - Closure: setup, hold and slew met at SS, TT and FF in both modes, with
   the drop, DRC in sign-off's windows, LVS, the clock trees, equivalence,
-  gate-level simulation and every other check of the command (run 09).
-  The pending list is empty.
+  gate-level simulation and every other check of the command (runs 09
+  and 10). The pending list is empty.
 - Specification, interface, design review (DR-1 to DR-13, R-1 to R-4),
   bit-exact model, full RTL at `PIECES` = 2, and a twelve-run testbench,
   whose `core_reset` run also meets curve writes with a core reset and
@@ -112,12 +112,15 @@ Open:
   draws of 50 of the die's 247 windows on the fourth pass (the whole run
   and `--seed 1`), both clean, and the flow's deck over the whole die on
   the supply grid alone was clean but for via-width markers (run 06).
-- `make signoff` from a clean checkout (run 10) had not ended at this
-  commit. Its own checks plant four buffers in the balance fault target,
-  which on run 09 moved the FF difference only to +11.7 ps, inside the
-  12 ps budget, so that target fails there; it now plants eight (commit
-  542e45d) and fails the clock check at every corner, as required, on run
-  09's database.
+- The own checks of `make signoff` in run 10 ran with the checkout's
+  balance fault target, which plants four buffers; on run 09 those moved
+  the FF difference only to +11.7 ps, inside the 12 ps budget, so that
+  target fails there. It now plants eight (commit 542e45d) and fails the
+  clock check at every corner, as required, on run 09's database.
+  Every other own check of run 10 passed (clock tree at SS, TT and FF,
+  scan flush, layout, four-state reset, model and abutment checks, and
+  their fault targets), so the command exited 1 on that one target. It
+  took 147 minutes from the empty build folder.
 - The smallest hold slack is 2.9 ps at FF, on the `pt_in` inputs. Flat
   timing at the chip's top may read hold inside a block a few picoseconds
   worse than the block alone; the integration notes say so.
