@@ -20,7 +20,7 @@ KIT_VARS     := TECH_LEF CELL_LEFS MACRO_LEFS SS_LIBS FF_LIBS MACRO_LIBS SS_DRIV
                 FF_DRIVER_LIB DONT_USE_CELLS SCAN_ENABLE THREADS M8_RESISTANCE M9_RESISTANCE
 
 .PHONY: all synth floorplan place cts route gds eco check-floorplan check-floorplan-fault picture run-script clean-flow \
-        ir-estimate klayout-drc stream-out \
+        ir-estimate klayout-drc klayout-drc-fault stream-out \
         FORCE
 .DELETE_ON_ERROR:
 
@@ -143,39 +143,42 @@ $(eval $(call stage,antenna,$(OUT)/5_3_antenna.odb, \
   $(ROUTE_VARS) $(KIT_VARS), \
   $(OPENROAD) $(SCRIPTS)/antenna.tcl))
 
-# The axil_clk root delay and the drivers of nets over the slew limit,
-# trimmed by threshold flavour on the routed block's extraction
-$(eval $(call stage,trim,$(OUT)/5_3_trim.odb, \
-  $(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna.spef $(SCRIPTS)/trim.tcl $(TCL_COMMON), \
-  $(ROUTE_VARS) $(KIT_VARS), \
-  $(OPENROAD) $(SCRIPTS)/trim.tcl))
-
-$(eval $(call stage,fill,$(OUT)/5_4_fill.odb, \
-  $(OUT)/5_3_trim.odb $(SCRIPTS)/fill.tcl $(TCL_COMMON), \
-  $(FILL_VARS) $(KIT_VARS), \
-  $(OPENROAD) $(SCRIPTS)/fill.tcl))
-
 # ECO on the routed block: extraction, then repair and routing of the
-# changed nets in func and in shift mode, each in a session of its own.
-# The shift step places the fill. Its detailed routing has not yet
-# converged on this block, so it stays out of the chain to GDS.
+# changed nets in func and in shift mode, each in a session of its own
+# that extracts its result
 $(eval $(call stage,eco_extract,$(OUT)/5_3_antenna.spef, \
   $(OUT)/5_3_antenna.odb $(SCRIPTS)/eco.tcl $(TCL_COMMON), \
   $(ROUTE_VARS) $(ECO_VARS) $(KIT_VARS), \
   ECO_STEP=extract $(OPENROAD) $(SCRIPTS)/eco.tcl))
 
-$(eval $(call stage,eco_func,$(OUT)/5_5_eco_func.odb, \
+$(eval $(call stage,eco_func,$(OUT)/5_4_eco_func.odb, \
   $(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna.spef $(SCRIPTS)/eco.tcl $(TCL_COMMON), \
   $(ROUTE_VARS) $(ECO_VARS) $(KIT_VARS), \
   ECO_STEP=func $(OPENROAD) $(SCRIPTS)/eco.tcl))
 
+$(OUT)/5_4_eco_func.spef: $(OUT)/5_4_eco_func.odb ;
+
 $(eval $(call stage,eco_shift,$(OUT)/5_5_eco.odb, \
-  $(OUT)/5_5_eco_func.odb $(SCRIPTS)/eco.tcl $(TCL_COMMON), \
-  $(ROUTE_VARS) $(ECO_VARS) $(FILL_VARS) $(KIT_VARS), \
+  $(OUT)/5_4_eco_func.odb $(OUT)/5_4_eco_func.spef $(SCRIPTS)/eco.tcl $(TCL_COMMON), \
+  $(ROUTE_VARS) $(ECO_VARS) $(KIT_VARS), \
   ECO_STEP=shift $(OPENROAD) $(SCRIPTS)/eco.tcl))
 
+$(OUT)/5_5_eco.spef: $(OUT)/5_5_eco.odb ;
+
+# The axil_clk root delay and the drivers of nets over the slew limit,
+# trimmed by threshold flavour on the ECO's extraction
+$(eval $(call stage,trim,$(OUT)/5_6_trim.odb, \
+  $(OUT)/5_5_eco.odb $(OUT)/5_5_eco.spef $(SCRIPTS)/trim.tcl $(TCL_COMMON), \
+  $(ROUTE_VARS) $(KIT_VARS), \
+  $(OPENROAD) $(SCRIPTS)/trim.tcl))
+
+$(eval $(call stage,fill,$(OUT)/5_7_fill.odb, \
+  $(OUT)/5_6_trim.odb $(SCRIPTS)/fill.tcl $(TCL_COMMON), \
+  $(FILL_VARS) $(KIT_VARS), \
+  $(OPENROAD) $(SCRIPTS)/fill.tcl))
+
 $(eval $(call stage,final,$(OUT)/6_final.odb, \
-  $(OUT)/5_4_fill.odb $(SCRIPTS)/final.tcl $(TCL_COMMON), \
+  $(OUT)/5_7_fill.odb $(SCRIPTS)/final.tcl $(TCL_COMMON), \
   $(KIT_VARS) REPORT_PATHS CUT_RESISTANCE, \
   $(OPENROAD) $(SCRIPTS)/final.tcl))
 
@@ -241,21 +244,41 @@ ir-estimate:
 	IR_DB=$(IR_DB) IR_OUT=$(IR_OUT) IR_REGRID=$(IR_REGRID) IR_IDEAL="$(IR_IDEAL)" \
 	  $(OPENROAD) $(SCRIPTS)/ir_estimate.tcl 2>&1 | tee $(IR_OUT)/ir_estimate.log
 
-# Whole-die run of the flow's KLayout deck. The deck reads the die as one
-# hierarchical tile, which takes hours at this size, so a run-time copy
-# reads it flat in small tiles on several threads.
+# Whole-die run of the flow's KLayout deck. Read as one hierarchical or
+# flat tile, the die took hours and stalled on one rule, so the die is cut
+# into windows with a halo, the deck runs unchanged on each, and each
+# marker counts once, for the window whose core holds its centre. A rule
+# that fires counts as one that stock blocks also break only if sign-off's
+# drc of the same GDS listed it so (its violations.txt); any other fails.
 DRC_GDS     ?= $(OUT)/6_final.gds
 DRC_OUT     ?= build/klayout_drc
-DRC_TILE    ?= 20
-DRC_THREADS ?= 8
+DRC_NX      ?= 6
+DRC_NY      ?= 9
+DRC_HALO    ?= 2
+DRC_JOBS    ?= 5
+DRC_STOCK   ?= build/signoff/cortona_hdrc/drc/violations.txt
 
 klayout-drc:
-	@mkdir -p $(DRC_OUT)
-	sed -e 's/^deep\r*$$/# deep/' -e 's/^tiles(1000.um)\r*$$/tiles($(DRC_TILE).um)/' \
-	  -e 's/^threads(8)\r*$$/threads($(DRC_THREADS))/' $(PLATFORM_DIR)/drc/asap7.lydrc > $(DRC_OUT)/asap7_tiled.lydrc
-	$(KLAYOUT) -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(abspath $(DRC_OUT))/drc.lyrdb \
-	  -r $(DRC_OUT)/asap7_tiled.lydrc 2>&1 | tee $(DRC_OUT)/drc.log
-	python3 $(SCRIPTS)/drc_count.py $(DRC_OUT)/drc.lyrdb | tee $(DRC_OUT)/drc_count.txt
+	rm -rf $(DRC_OUT)
+	$(KLAYOUT) -r $(SCRIPTS)/drc_clip.py -rd gds=$(abspath $(DRC_GDS)) -rd out=$(abspath $(DRC_OUT)) \
+	  -rd nx=$(DRC_NX) -rd ny=$(DRC_NY) -rd halo=$(DRC_HALO)
+	python3 $(SCRIPTS)/drc_windows.py --deck $(PLATFORM_DIR)/drc/asap7.lydrc --dir $(DRC_OUT) \
+	  --jobs $(DRC_JOBS) --stock $(DRC_STOCK) | tee $(DRC_OUT)/summary.txt
+
+# One window of 4 x 4 um with an M2 wire drawn 10 nm wide must fail the
+# check on M2.W.1
+DRC_FAULT_OUT ?= build/klayout_drc_fault
+
+klayout-drc-fault:
+	rm -rf $(DRC_FAULT_OUT)
+	$(KLAYOUT) -r $(SCRIPTS)/drc_clip.py -rd gds=$(abspath $(DRC_GDS)) -rd out=$(abspath $(DRC_FAULT_OUT)) \
+	  -rd nx=1 -rd ny=1 -rd halo=1 -rd window=60,90,64,94 -rd fault=1
+	@if python3 $(SCRIPTS)/drc_windows.py --deck $(PLATFORM_DIR)/drc/asap7.lydrc --dir $(DRC_FAULT_OUT) \
+	      --jobs 1 --stock $(DRC_STOCK) > $(DRC_FAULT_OUT)/summary.txt 2>&1; then \
+	  cat $(DRC_FAULT_OUT)/summary.txt; echo "the whole-die check passed a window with a narrow M2 wire"; exit 1; \
+	fi
+	@grep "^FAIL M2.W.1" $(DRC_FAULT_OUT)/summary.txt
+	@echo "the whole-die check failed the narrow M2 wire, as it must"
 
 stream-out:
 	$(KLAYOUT) -r $(SCRIPTS)/stream.py -rd out=$(OUT)

@@ -250,9 +250,12 @@ ROUTE_VARS             := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUST DRT_ITERATIONS
 # Resistance of one cut in ohm, as the kit's RC settings give it
 export CUT_RESISTANCE  := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 export ECO_SETUP_MARGIN_PS := 5
-export ECO_HOLD_MARGIN_PS  := 5
+export ECO_HOLD_MARGIN_PS  := 8
+# Cells on a net of more loads than this, or on a clock net, keep their
+# master in the ECO, so that no such net is routed again
+export ECO_MAX_FANOUT      := 24
 
-ECO_VARS               := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS PLACE_PAD CUT_RESISTANCE
+ECO_VARS               := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_MAX_FANOUT PLACE_PAD CUT_RESISTANCE
 
 # ----------------------------------------------------------------------------
 # Fill and stream-out

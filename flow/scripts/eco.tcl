@@ -8,6 +8,13 @@ set ::clock_tree_built 1
 # ----------------------------------------------------------------------------
 # Session
 # ----------------------------------------------------------------------------
+# The ECO repairs what the extraction of the routed block still misses
+# (hold at SS and FF in both modes, setup and slew in func), with the
+# margins ECO_HOLD_MARGIN_PS and ECO_SETUP_MARGIN_PS, and routes again only
+# the nets whose wires the repair took. The detailed router keeps the
+# wires of every other net (its first three iterations skip the nets that
+# already have wires), and moves them later only to clear a violation.
+#
 # One session for each step: extract, func, shift. Extraction rewrites every
 # wire of the database in memory (about one net in twenty changes shape), and
 # a detailed route after it in the same session breaks hundreds of untouched
@@ -16,8 +23,8 @@ set ::clock_tree_built 1
 set step $::env(ECO_STEP)
 switch $step {
   extract { set input 5_3_antenna;  set output "" }
-  func    { set input 5_3_antenna;  set output 5_5_eco_func }
-  shift   { set input 5_5_eco_func; set output 5_5_eco }
+  func    { set input 5_3_antenna;  set output 5_4_eco_func }
+  shift   { set input 5_4_eco_func; set output 5_5_eco }
   default { utl::error FLW 21 "ECO_STEP is $step, not extract, func or shift." }
 }
 
@@ -108,11 +115,43 @@ proc all_wire_shapes {} {
   return $result
 }
 
+# The shapes that a master shows the router: its size, its pins and its
+# obstructions. The kit's threshold flavours of one cell draw the same
+# shapes, so a flavour exchange leaves every wire valid (as in the trim
+# stage), while a change of drive strength does not.
+proc master_shapes {master} {
+  set name [$master getName]
+  if {[info exists ::master_shapes_cache($name)]} {
+    return $::master_shapes_cache($name)
+  }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list [$mterm getName] [lsort $boxes]]
+  }
+  set boxes {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    lappend boxes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+                     [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend shapes [lsort $boxes]
+  set ::master_shapes_cache($name) $shapes
+  return $shapes
+}
+
+# What the router sees of each cell: the shapes of its master, its place
+# and its orientation
 proc cell_states {} {
   set result [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set result [$inst getName] \
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      [list [master_shapes [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $result
 }
@@ -173,6 +212,29 @@ if {![grt::have_routes]} {
   utl::error FLW 29 "$input.odb lacks route guides for some nets."
 }
 
+# The repair leaves alone every clock net and every net of more than
+# ECO_MAX_FANOUT loads: none is buffered or split, and a cell on one of
+# them keeps the shapes of its master (a flavour exchange is kept, a new
+# size is undone below). A new size would cost the whole net its wires: in
+# run 08 a resized scan flip-flop took the wires of a scan enable branch of
+# 60 pins, whose routing then stopped on a pin without access point
+# (DRT-1231). The marks are the ECO's own and are taken off before saving.
+set kept_nets {}
+set kept_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getSigType] ne "CLOCK" && [$net getITermCount] <= $::env(ECO_MAX_FANOUT)} continue
+  if {[$net isDoNotTouch]} {
+    utl::error FLW 33 "[$net getName] is already marked do-not-touch."
+  }
+  $net setDoNotTouch 1
+  lappend kept_nets $net
+  foreach iterm [$net getITerms] {
+    dict set kept_cells [[$iterm getInst] getName] [[$iterm getInst] getMaster]
+  }
+}
+utl::info FLW 32 "[llength $kept_nets] clock or high-fanout nets with [dict size $kept_cells] cells are kept as they are."
+
 if {$mode eq "func"} {
   repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
   repair_timing -setup -hold \
@@ -184,6 +246,21 @@ if {$mode eq "func"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
 }
 
+# A cell on a kept net that the repair gave other shapes takes its master
+# back
+set undone 0
+dict for {name master} $kept_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 34 "The repair removed $name, a cell on a kept net."
+  }
+  if {[master_shapes [$inst getMaster]] ne [master_shapes $master]} {
+    $inst swapMaster $master
+    incr undone
+  }
+}
+utl::info FLW 35 "$undone new sizes of cells on kept nets undone."
+
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells
 # ----------------------------------------------------------------------------
@@ -191,7 +268,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $cells_before $name] 0] eq [master_shapes [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -265,6 +342,7 @@ utl::info FLW 24 "$unwired nets to route: [dict size $changed_nets] changed by t
 # A pin that loses its access point (DRT-1231) stops the router, even on a net
 # that the repair did not touch. That net loses its wires too, and the router
 # runs again.
+set_thread_count $::env(DRT_THREADS)
 set drt_log $::env(OUT)/logs/eco_${step}_drt.log
 close [open $drt_log w]
 set route_start [clock seconds]
@@ -338,13 +416,11 @@ if {$open > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Fill, save, and timing on the new wiring
+# Save, and timing on the new wiring
 # ----------------------------------------------------------------------------
-if {$step eq "shift"} {
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
+foreach net $kept_nets {
+  $net setDoNotTouch 0
 }
-
 save_design $output
 extract_corners $output
 read_corners $output

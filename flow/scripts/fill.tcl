@@ -4,10 +4,10 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
-load_design 5_3_trim
+load_design 5_6_trim
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-save_design 5_4_fill
+save_design 5_7_fill

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
 read_libraries
-read_db $::env(OUT)/5_4_fill.odb
+read_db $::env(OUT)/5_7_fill.odb
 read_rc
 
 # Extraction drops the router's patches, so every view is written first

@@ -2,8 +2,8 @@
 # trim.tcl -- threshold-flavour trims on the routed block's extraction
 # ============================================================================
 # Two repairs that exchange a cell's threshold flavour only, so that no
-# cell moves and no wire changes, and the parasitics of the routed block
-# (eco_extract, 5_3_antenna.spef) stay valid for the database saved here:
+# cell moves and no wire changes, and the parasitics of the ECO's result
+# (5_5_eco.spef) stay valid for the database saved here:
 #
 # - the axil_clk root delay (load.tcl): on the third pass the trees'
 #   difference at SS grew by 10 ps from the global-route estimate to
@@ -16,10 +16,10 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 set ::clock_tree_built 1
 read_libraries
-read_db $::env(OUT)/5_3_antenna.odb
+read_db $::env(OUT)/5_5_eco.odb
 read_rc
-read_spef -corner ss $::env(OUT)/5_3_antenna.spef
-read_spef -corner ff $::env(OUT)/5_3_antenna.spef
+read_spef -corner ss $::env(OUT)/5_5_eco.spef
+read_spef -corner ff $::env(OUT)/5_5_eco.spef
 read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -105,4 +105,4 @@ trim_clock_balance $report
 repair_slew_by_flavour
 report_slack after
 
-save_design 5_3_trim
+save_design 5_6_trim
