@@ -127,3 +127,23 @@ figure that the stage does not give.
      - 0 router, 0 deck markers
      - 11,783 (52.43%)
      - ``make signoff`` from a clean checkout
+   * - 11
+     - 11826fa
+     - ECO func session on run 09's database, then trim to GDS; sign-off ``--only`` slack, electrical, placement, routing, drc, lvs (PARTIAL, 6 passed)
+     - +13.1 (sign-off)
+     - 0
+     - +6.9 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - --
+     - ECO on the routed fourth pass (third attempt)
+   * - 13
+     - 11826fa
+     - The flow's KLayout deck over the whole die of run 09 (54 windows), ``make klayout-drc``
+     - --
+     - --
+     - --
+     - --
+     - 0 markers outside the 17 stock rules
+     - --
+     - The flow's KLayout deck over the die

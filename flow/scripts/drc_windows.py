@@ -34,6 +34,7 @@ parser.add_argument("--dir", required=True, help="folder of drc_clip.py's window
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--klayout", default="klayout")
 parser.add_argument("--stock", required=True, help="sign-off's drc/violations.txt of the same GDS")
+parser.add_argument("--merge-only", action="store_true", help="read the reports of an earlier run")
 args = parser.parse_args()
 
 args.dir = os.path.abspath(args.dir)
@@ -67,6 +68,10 @@ def run(window):
 
 NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 POINT = re.compile(rf"({NUMBER}),({NUMBER})")
+TRANS = re.compile(rf"^(r0|r90|r180|r270|m0|m45|m90|m135) \*({NUMBER}) ({NUMBER}),({NUMBER})$")
+ROTATE = {"r0": lambda x, y: (x, y), "r90": lambda x, y: (-y, x), "r180": lambda x, y: (-x, -y),
+          "r270": lambda x, y: (y, -x), "m0": lambda x, y: (x, -y), "m45": lambda x, y: (y, x),
+          "m90": lambda x, y: (-x, y), "m135": lambda x, y: (-y, -x)}
 
 
 def centre(value):
@@ -77,50 +82,124 @@ def centre(value):
     return (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
 
 
+# The deck runs hierarchically, so a marker belongs to the cell in which it
+# holds, in that cell's coordinates. Three kinds of cell:
+# - the window's top cell: the marker is where it says;
+# - a cell that the cut at the window's edge made (its name holds a '$'):
+#   the report gives the one place of it, and the marker is moved there
+#   (these lie in the halo, where the cut leaves partial cells);
+# - any other cell (a kit cell or a via array): the marker holds in every
+#   copy of the cell, wherever it stands, and counts once, whatever window
+#   reports it, without regard to core or halo.
+def read_cells(root):
+    cells = {}
+    for cell in root.iter("cell"):
+        name = cell.findtext("name") or ""
+        variant = cell.findtext("variant") or ""
+        refs = [(ref.findtext("parent") or "", ref.findtext("trans") or "") for ref in cell.iter("ref")]
+        cells[f"{name}:{variant}" if variant else name] = (name, refs)
+    return cells
+
+
+def to_top(cells, key, x, y, top_name):
+    seen = 0
+    while key != top_name:
+        name, refs = cells.get(key, (None, []))
+        if not refs or seen > 16:
+            return None
+        parent, trans = refs[0]
+        match = TRANS.match(trans.strip())
+        if not match:
+            return None
+        code, mag, dx, dy = match.group(1), float(match.group(2)), float(match.group(3)), float(match.group(4))
+        x, y = ROTATE[code](x * mag, y * mag)
+        x, y = x + dx, y + dy
+        key = parent
+        seen += 1
+    return x, y
+
+
 counts = collections.Counter()
+in_cells = collections.Counter()
+cell_markers = set()
 halo_markers = 0
 failures = []
-with ThreadPoolExecutor(args.jobs) as pool:
-    results = list(pool.map(run, windows))
+if args.merge_only:
+    results = [(name, 0, os.path.join(args.dir, os.path.splitext(name)[0] + ".lyrdb")) for name, _ in windows]
+else:
+    with ThreadPoolExecutor(args.jobs) as pool:
+        results = list(pool.map(run, windows))
 cores = dict(windows)
 listing = open(os.path.join(args.dir, "markers.txt"), "w")
-for name, code, report in results:
+for window, code, report in results:
     if code != 0 or not os.path.exists(report):
-        failures.append(f"{name}: deck exit {code}, report {'present' if os.path.exists(report) else 'missing'}")
+        failures.append(f"{window}: deck exit {code}, report {'present' if os.path.exists(report) else 'missing'}")
         continue
-    left, bottom, right, top = cores[name]
+    left, bottom, right, top = cores[window]
     root = ElementTree.parse(report).getroot()
-    # The deck names one rule with blanks only; its description names it
-    names = {}
+    top_name = root.findtext("top-cell") or ""
+    cells = read_cells(root)
+    # The deck names one rule with blanks only (its description names it),
+    # and one with the rule's name twice and its text run on, and no
+    # description ("LIG.LISD.S.7LIG.LISD.S.7 : Min. ...")
+    rules = {}
     for category in root.iter("category"):
-        name = (category.findtext("name") or "").strip("'")
-        names[name] = name.strip() or (category.findtext("description") or "").split(" : ")[0].strip()
-    for item in root.iter("item"):
-        name = item.findtext("category").strip("'")
-        rule = names.get(name, name.strip())
+        label = (category.findtext("name") or "").strip("'")
+        rule = label.strip()
         if not rule:
-            failures.append(f"{name}: marker of a rule without a name")
+            rule = (category.findtext("description") or "").split(" : ")[0].strip()
+        elif " : " in rule:
+            head = rule.split(" : ")[0].strip()
+            half = len(head) // 2
+            rule = head[:half] if len(head) % 2 == 0 and head[:half] == head[half:] else head
+        rules[label] = rule
+    for item in root.iter("item"):
+        label = item.findtext("category").strip("'")
+        rule = rules.get(label, label.strip())
+        cell = item.findtext("cell") or ""
+        if not rule:
+            failures.append(f"{window}: marker of a rule without a name")
             continue
         values = [v.text or "" for v in item.iter("value")]
         found = [c for c in (centre(v) for v in values) if c is not None]
         if not found:
-            failures.append(f"{name}: marker of {rule} without coordinates: {values}")
+            failures.append(f"{window}: marker of {rule} without coordinates: {values}")
             continue
         x, y = found[0]
+        if cell != top_name and "$" not in cell:
+            key = (rule, cell.split(":")[0], round(x, 4), round(y, 4))
+            if key not in cell_markers:
+                cell_markers.add(key)
+                in_cells[rule] += 1
+                listing.write(f"{rule} {x:.3f} {y:.3f} in cell {cell} ({window})\n")
+            continue
+        if cell != top_name:
+            moved = to_top(cells, cell, x, y, top_name)
+            if moved is None:
+                failures.append(f"{window}: marker of {rule} in cell {cell} without a readable place")
+                continue
+            x, y = moved
         if left <= x < right and bottom <= y < top:
             counts[rule] += 1
-            listing.write(f"{rule} {x:.3f} {y:.3f} {name}\n")
+            listing.write(f"{rule} {x:.3f} {y:.3f} {window}\n")
         else:
             halo_markers += 1
 listing.close()
 
 print(f"drc_windows: {len(windows)} windows, {sum(counts.values())} markers in their cores, "
-      f"{halo_markers} in halos (counted by the neighbour)")
+      f"{halo_markers} in halos (counted by the neighbour), {sum(in_cells.values())} inside cells")
+print("  in the die (core of a window):")
 for rule, count in sorted(counts.items()):
     kind = "stock blocks break it too (sign-off's list)" if rule in stock else "VIOLATION"
-    print(f"  {rule:24s} {count:8d}  {kind}")
+    print(f"    {rule:24s} {count:8d}  {kind}")
     if rule not in stock:
         failures.append(f"{rule}: {count} markers")
+print("  inside cells (each copy of the cell):")
+for rule, count in sorted(in_cells.items()):
+    kind = "stock blocks break it too (sign-off's list)" if rule in stock else "VIOLATION"
+    print(f"    {rule:24s} {count:8d}  {kind}")
+    if rule not in stock:
+        failures.append(f"{rule}: {count} markers inside cells")
 for failure in failures:
     print("FAIL " + failure)
 if failures:

@@ -159,13 +159,14 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through global placement and scan stitching with the placement, early sign-off and floorplan checks |
-| `make gds` | The flow from synthesis to GDS in `build/cortona_hdrc`, with the trim stage on the routed block's extraction (the `axil_clk` root delay and slew, by threshold flavour) |
-| `make eco` | Repair with extracted parasitics on the routed block and routing of the changed nets only (not part of `make gds`: its detailed routing did not converge, run 08) |
+| `make gds` | The flow from synthesis to GDS in `build/cortona_hdrc`: after routing, the ECO (repair on the extraction in `func` and `shift`, routing of the changed nets only) and the trim stage on the ECO's extraction (the `axil_clk` root delay and slew, by threshold flavour) |
+| `make eco` | The flow up to the ECO's database (`5_5_eco.odb`) |
 | `make signoff` | `make gds` and `make views`, then the whole `signoff run` with `--record`, then every own check of the routed block |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the routed block in `build/cortona_hdrc/views` |
 | `make model-check`, `make abutment-check` | The exit checks of the views (integration notes, section 4) |
 | `make ir-estimate` | The flow's own static drop estimate of the grid settings on a placed database |
-| `make klayout-drc` | The flow's KLayout deck over the whole die, in tiles |
+| `make klayout-drc` | The flow's KLayout deck, unchanged, over the whole die in 54 windows with a 2 um halo; fails on any rule that sign-off's drc of the same GDS did not list as one that stock blocks break (`DRC_STOCK`, its `violations.txt`) |
+| `make klayout-drc-fault` | The same on one window with a 10 nm M2 wire drawn in; must fail on M2.W.1 |
 | `make picture`, `make picture-grid` | `runs/layout.png` and `runs/supply_grid.png` from the routed block |
 
 Stages are redone when the content of their inputs or settings changes.
