@@ -219,6 +219,12 @@ Chains               Clock      Length   Inverting
 7. Estimates and open points
 ============================
 
+The flow's KLayout deck ran over every part of run 09's die, in 54
+windows with a 2 um halo (``make klayout-drc``, run 13), and found no
+marker of a rule outside those that sign-off lists as broken by stock
+blocks too. Sign-off itself runs the deck on a sample of windows (50 of
+247 in each run).
+
 7.1 Estimates
 -------------
 
@@ -233,10 +239,6 @@ at 3 mW.
 
 The following was not checked in run 09:
 
-* DRC over the whole die. Sign-off ran the deck on a sample of windows
-  (50 of 247 in each run), and the flow's deck was run over the whole die
-  on the supply grid alone (``make klayout-drc``). Its run over a routed
-  GDS stood still for over two hours at a front-end rule and was stopped.
 * LVS at transistor level. Sign-off traces the metal to the pins only.
 * The 30 ps between the clock pins and the skew between neighbouring
   instances, which the block's sign-off takes as given.

@@ -711,8 +711,8 @@ ends; centred, it stays within about 9 ps.
 
 The chain alternates two threshold flavours of one buffer footprint. A
 flavour can be exchanged without moving a cell or a wire, so the chain is
-trimmed twice: after legalization of the tree, and on the routed block's
-extraction. Each trim sets as many
+trimmed twice: after legalization of the tree, and on the extraction of
+the routed block after the ECO. Each trim sets as many
 buffers to the slower flavour as makes the larger of the differences at SS
 and FF smallest. One exchange moves the difference by about 3 ps at SS and
 1 ps at FF. On the fourth pass the trim on the extraction set 2 of the 9

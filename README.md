@@ -97,21 +97,23 @@ Closed:
   wire).
 - Views (`make views`), the model and abutment checks with their fault
   targets, and the integration notes (`doc/integration.rst`).
+- The ECO on the routed block (run 11, commit 11826fa): repair on the
+  extraction at SS and FF in `func` and `shift`, and routing of the nets
+  whose wires changed, keeping the rest. Run 08's router stops came from
+  the script taking the wires of scan enable branches (a resized scan
+  flip-flop); clock and high-fanout nets are now kept, and flavour
+  exchanges keep their wires.
+- The flow's KLayout deck over the whole die (run 13, on run 09's GDS, 54
+  windows with a 2 um halo): no marker of a rule outside the 17 that
+  sign-off lists as broken by stock blocks, and none of the grid's rules
+  of run 04.
 - Own checks, each seen to fail on a bad input: four-state reset, scan
   flush, clock tree at SS, TT and FF, layout, floorplan and placement.
 
 Open:
-- The routing ECO (`make eco`) stays out of the chain to GDS: its
-  detailed routing of 258 changed nets did not converge on the third pass
-  (run 08), and the cause has not been read. The trim stage repairs on
-  the routed block by threshold flavour alone, which needs no routing; a
-  miss that needs new cells or wires has no repair after routing.
-- The flow's KLayout deck over the whole routed die did not finish: on run
-  07's GDS it stood still for over two hours at a front-end rule
-  (WELL.GATE.EX.2) and was stopped (run 09). Sign-off's deck ran on two
-  draws of 50 of the die's 247 windows on the fourth pass (the whole run
-  and `--seed 1`), both clean, and the flow's deck over the whole die on
-  the supply grid alone was clean but for via-width markers (run 06).
+- The ECO is in the chain to GDS since commit 11826fa (run 11: 523 of
+  75,344 nets routed again, 0 violations). Its layout (run 12) is not yet
+  the released one: release 1.0 rests on run 09, which had no ECO.
 - The own checks of `make signoff` in run 10 ran with the checkout's
   balance fault target, which plants four buffers; on run 09 those moved
   the FF difference only to +11.7 ps, inside the 12 ps budget, so that
