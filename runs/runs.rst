@@ -137,6 +137,16 @@ figure that the stage does not give.
      - 0 router, 0 deck markers
      - --
      - ECO on the routed fourth pass (third attempt)
+   * - 12
+     - 11826fa
+     - ``make signoff`` from a clean checkout, ECO in the chain: GDS, views, whole sign-off run (FAIL on ``rebuilt`` alone: committed views were run 09's)
+     - +11.9 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 11,791 (52.46%)
+     - ``make signoff`` with the ECO in the chain
    * - 13
      - 11826fa
      - The flow's KLayout deck over the whole die of run 09 (54 windows), ``make klayout-drc``
@@ -147,3 +157,13 @@ figure that the stage does not give.
      - 0 markers outside the 17 stock rules
      - --
      - The flow's KLayout deck over the die
+   * - 14
+     - bd038f1
+     - ``make signoff`` on run 12's build with its views committed (SIGNOFF PASS, own checks 13 of 13)
+     - +11.9 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 11,791 (52.46%)
+     - ``make signoff`` on run 12's build

@@ -12,66 +12,74 @@ the ping-pong tone curve.
 
 ![Routed block by unit, fourth pass](runs/layout.png)
 
-The picture shows the routed fourth pass with its standard cells coloured
-by the unit of the top level that they belong to, the four SRAMs and the
-pass-through register column on the east edge (`make picture`). The supply
-grid, unchanged since the third pass, is drawn in `runs/supply_grid.png`
-from that pass (`make picture-grid`). The documents are in `doc/`: the
-specification (a datasheet), the interface (ports, registers and the
-outcome of every collision), the design review and the integration notes
-for the chip's top level.
+The picture shows the routed fifth pass (run 12, the ECO in the chain)
+with its standard cells coloured by the unit of the top level that they
+belong to, the four SRAMs and the pass-through register column on the
+east edge (`make picture`). The supply grid, unchanged since the third
+pass, is drawn in `runs/supply_grid.png` from that pass (`make
+picture-grid`). The documents are in `doc/`: the specification (a
+datasheet), the interface (ports, registers and the outcome of every
+collision), the design review and the integration notes for the chip's
+top level.
 
 ## Status
 
-**Release 1.0.** The block is signed off: `signoff run` gives SIGNOFF
-PASS of `cortona_hdrc` in `func` and `shift` at SS, TT and FF, with no
-open item. The fourth pass (run 09, flow of commit 75373ec) was signed
-off in its build folder with `--record` (SIGNOFF PASS, 29 checks passed),
-and `signoff run --release` on that database passed (release 1.0, commit
-dfafbf9). `make signoff` from a clean checkout of commit 75373ec
-(run 10) rebuilt the same layout from synthesis (equal databases, DEF
-and netlist; GDS and SPEF differ only in time stamps), and its whole
-sign-off run with `--record` gave SIGNOFF PASS (28 checks passed; lock not applicable in the clone, which has no locked limits beside it) with the figures of run 09 (`runs/10_make_signoff.rst`). The RTL is frozen
-(specification, section 10.5), and the outline is 122.418 x 183.600 um of
-core (section 8.1).
+**Signed off on the fifth pass.** `make signoff` gives SIGNOFF PASS of
+`cortona_hdrc` in `func` and `shift` at SS, TT and FF, with no open item,
+and every own check of the routed block passes (run 14, commit bd038f1,
+exit 0). The fifth pass adds to the fourth an ECO on the routed block
+(commit 11826fa): repair on the extraction at SS and FF in both modes,
+and routing of the changed nets only. `make signoff` from a clean clone
+of 11826fa (run 12) built it from synthesis; its sign-off failed only
+`rebuilt`, and its own checks only `model-check`, because the committed
+views were still the fourth pass's. Those views were then replaced by run
+12's (commit bd038f1, which changes no flow file), and run 14 ran `make
+signoff` on run 12's build folder: SIGNOFF PASS (29 checks passed, locked
+limits compared) and 13 of 13 own checks. A run of the command from an
+empty build folder at bd038f1 or later has not been made. RELEASE-STATUS
+
+The RTL is frozen (specification, section 10.5), and the outline is
+122.418 x 183.600 um of core (section 8.1).
 
 The table below holds the targets against the measured results. Sign-off
-figures come from the whole `signoff run` with `--record` on the fourth
-pass (run 09, flow of commit 75373ec, commit 961b9f0), the own checks'
-from `make` targets on the same database.
+figures come from the whole `signoff run` with `--record` inside `make
+signoff` of run 14 (commit bd038f1, layout of run 12), the own checks'
+from the same command.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, slack >= 0 | +11.7 ps (`dq_clip[16]` to a composer register); shift +2,137 ps | sign-off, run 09 |
-| Hold at SS, TT and FF | slack >= 0 | +2.9 ps at FF (`pt_in[130]` to its pass-through register), both modes | sign-off, run 09 |
-| Slew at SS | Liberty's limit, 320 ps | 312.7 ps worst, 0 pins over | sign-off, run 09 |
-| Throughput | >= 1.0 pixel per cycle | 1.0000 | bench `workload`, run 09 |
-| Latency | <= 24 cycles | 18 | bench `workload`, run 09 |
-| Cells | about 50,000, at most 100,000 | 62,054 synthesized, 75,254 placed | sign-off `size` and `placement`, run 09 |
-| Die | at most 23,533 um2, width / height 0.66 to 0.67 | 23,532 um2, 0.666 | sign-off, run 09 |
-| Utilization | 52 +/- 2% | 52.43% | `make layout-check`, run 09 |
-| SLVT share | <= 25% of cells | 9.81% | `make layout-check`, run 09 |
-| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 271.5 ps (latest register), 45.0 ps | `make clock-check`, run 09 |
-| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 267.6 ps, 10.6 ps | `make clock-check`, run 09 |
-| `axil_clk` less `clk` mean insertion | specification, section 8.4 (12 ps) | +5.5 ps SS, -2.0 ps TT, -6.9 ps FF | `make clock-check`, run 09 |
-| Liberty views against the block | every port arc within 10 ps | worst 0.8 ps over 8,064 arcs at SS, TT and FF | `make model-check`, run 09 |
-| Four instances abutted | pins on their twins, pass-through met | met up to 66.1 ps of skew at FF; 50 ps allowed | `make abutment-check`, run 09 |
-| Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | sign-off, run 09 |
-| DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean (50 of 247 windows) | sign-off, run 09 |
-| LVS (metal traced to pins) | no open or short | clean | sign-off, run 09 |
-| Line and branch coverage | >= 90% | 100% lines, 99.4% branches | sign-off, run 09 |
-| Mutants caught | >= 85% (70% in control) | 100%, 100% | sign-off, run 09 |
-| Power at SS, workload | -- | 50.6 mW (SRAMs estimated) | sign-off, run 09 |
+| Core clock, setup at SS | 841.7 ps, slack >= 0 | +11.9 ps (`rst_n` to an AXI4-Lite register); shift +2,137 ps | sign-off, run 14 |
+| Hold at SS, TT and FF | slack >= 0 | +6.1 ps at FF (`curve_wr_addr[4]` to a curve SRAM's address, an estimate), both modes | sign-off, run 14 |
+| Slew at SS | Liberty's limit, 320 ps | 312.7 ps worst, 0 pins over | sign-off, run 14 |
+| Throughput | >= 1.0 pixel per cycle | 1.0000 | bench `workload`, run 14 |
+| Latency | <= 24 cycles | 18 | bench `workload`, run 14 |
+| Cells | about 50,000, at most 100,000 | 62,054 synthesized, 75,360 placed | sign-off `size` and `placement`, run 14 |
+| Die | at most 23,533 um2, width / height 0.66 to 0.67 | 23,532 um2, 0.666 | sign-off, run 14 |
+| Utilization | 52 +/- 2% | 52.46% | `make layout-check`, run 14 |
+| SLVT share | <= 25% of cells | 9.79% | `make layout-check`, run 14 |
+| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 271.7 ps (latest register), 45.3 ps | `make clock-check`, run 14 |
+| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 267.2 ps, 10.6 ps | `make clock-check`, run 14 |
+| `axil_clk` less `clk` mean insertion | specification, section 8.4 (12 ps) | +4.6 ps SS, -2.7 ps TT, -7.4 ps FF | `make clock-check`, run 14 |
+| Liberty views against the block | every port arc within 10 ps | worst 0.8 ps over 8,064 arcs at SS, TT and FF | `make model-check`, run 14 |
+| Four instances abutted | pins on their twins, pass-through met | met up to 69.0 ps of skew at FF; 50 ps allowed | `make abutment-check`, run 14 |
+| Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | sign-off, run 14 |
+| DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean (50 of 247 windows) | sign-off, run 14 |
+| DRC (the flow's deck over the whole die) | no rule that stock blocks keep | clean (54 windows, run 09's GDS) | `make klayout-drc`, run 13 |
+| LVS (metal traced to pins) | no open or short | clean | sign-off, run 14 |
+| Line and branch coverage | >= 90% | 100% lines, 99.4% branches | sign-off, run 14 |
+| Mutants caught | >= 85% (70% in control) | 100%, 100% | sign-off, run 14 |
+| Power at SS, workload | -- | 50.6 mW (SRAMs estimated) | sign-off, run 14 |
 
 Paths and power that touch the SRAMs are estimates, since their timing and
 power views are typical only. Scan flush passed on 16 chains and 8,379
-flip-flops (run 09).
+flip-flops (run 14).
 
 Closed:
 - Closure: setup, hold and slew met at SS, TT and FF in both modes, with
   the drop, DRC in sign-off's windows, LVS, the clock trees, equivalence,
-  gate-level simulation and every other check of the command (runs 09
-  and 10). The pending list is empty.
+  gate-level simulation and every other check of the command, and every
+  own check of the routed block, in one `make signoff` (run 14). The
+  pending list is empty.
 - Specification, interface, design review (DR-1 to DR-13, R-1 to R-4),
   bit-exact model, full RTL at `PIECES` = 2, and a twelve-run testbench,
   whose `core_reset` run also meets curve writes with a core reset and
@@ -83,10 +91,11 @@ Closed:
   in run 07), and hold is repaired in both modes after the chains are
   stitched.
 - The flow's figures agree with sign-off's on the same database: setup
-  +11.7 against +11.739 ps, hold +3.0 against +2.943 ps (run 09).
+  +12.2 against +11.939 ps, hold +6.1 against +6.127 ps (run 12's
+  layout; run 09: +11.7 against +11.739, +3.0 against +2.943).
 - The clock trees: the `axil_clk` root delay alternates two threshold
   flavours of one buffer and is trimmed after the tree's legalization and
-  on the routed block's extraction; the constraints carry 12 ps between
+  on the extraction after the ECO; the constraints carry 12 ps between
   the clocks for the trees' difference (specification, section 8.4).
 - The power grid (specification, section 8.3, run 06): static drop 0.73%
   and 0.82% against 5.78% and 5.64%, and no marker of the three DRC rules
@@ -97,12 +106,15 @@ Closed:
   wire).
 - Views (`make views`), the model and abutment checks with their fault
   targets, and the integration notes (`doc/integration.rst`).
-- The ECO on the routed block (run 11, commit 11826fa): repair on the
-  extraction at SS and FF in `func` and `shift`, and routing of the nets
-  whose wires changed, keeping the rest. Run 08's router stops came from
-  the script taking the wires of scan enable branches (a resized scan
-  flip-flop); clock and high-fanout nets are now kept, and flavour
-  exchanges keep their wires.
+- The ECO on the routed block, a stage of the chain to GDS (runs 11 and
+  12, commit 11826fa): repair on the extraction at SS and FF in `func`
+  and `shift` with 8 ps of hold margin, and routing of the nets whose
+  wires changed. In run 12 the func session routed 523 of 75,344 nets
+  again (208 changed by the repair) and the shift session 290 (12
+  changed), each to 0 violations; hold at FF went from +2.9 ps (run 09)
+  to +6.1 ps. Run 08's router stops came from the script taking the
+  wires of scan enable branches (a resized scan flip-flop); clock and
+  high-fanout nets are now kept.
 - The flow's KLayout deck over the whole die (run 13, on run 09's GDS, 54
   windows with a 2 um halo): no marker of a rule outside the 17 that
   sign-off lists as broken by stock blocks, and none of the grid's rules
@@ -111,21 +123,24 @@ Closed:
   flush, clock tree at SS, TT and FF, layout, floorplan and placement.
 
 Open:
-- The ECO is in the chain to GDS since commit 11826fa (run 11: 523 of
-  75,344 nets routed again, 0 violations). Its layout (run 12) is not yet
-  the released one: release 1.0 rests on run 09, which had no ECO.
-- The own checks of `make signoff` in run 10 ran with the checkout's
-  balance fault target, which plants four buffers; on run 09 those moved
-  the FF difference only to +11.7 ps, inside the 12 ps budget, so that
-  target fails there. It now plants eight (commit 542e45d) and fails the
-  clock check at every corner, as required, on run 09's database.
-  Every other own check of run 10 passed (clock tree at SS, TT and FF,
-  scan flush, layout, four-state reset, model and abutment checks, and
-  their fault targets), so the command exited 1 on that one target. It
-  took 147 minutes from the empty build folder.
-- The smallest hold slack is 2.9 ps at FF, on the `pt_in` inputs. Flat
-  timing at the chip's top may read hold inside a block a few picoseconds
-  worse than the block alone; the integration notes say so.
+- `make signoff` from an empty build folder at the commit that holds the
+  fifth pass's views (bd038f1 or later) has not been run. Run 12 ran it
+  from empty at 11826fa (same flow files) and failed only on the stale
+  views; run 14 ran it on run 12's build at bd038f1 and passed. A run from
+  empty takes about 4 hours now (192 minutes of stage time to GDS in run
+  12, 81 of them in the ECO, and 39 minutes of sign-off and own checks).
+- The ECO compares masters by all their LEF shapes, and the kit's LEF
+  draws the threshold implant as obstructions, so a flavour exchange
+  counts as a change and its cell's nets are routed again (2 cells in run
+  12). Comparing only routing and cut layers would mend it; it was left
+  so that the committed flow rebuilds the signed-off layout.
+- Each fresh router session in the ECO first reports some 430 to 690
+  markers on a database that the session before left clean; where they
+  lie was not read (runs 11 and 12). The router clears them by moving
+  the wires of about 300 nets that the repair did not change.
+- The whole-die deck (run 13) ran on run 09's GDS, not on run 12's; the
+  ECO's cells and wires were checked by sign-off's sampled windows only.
+- Release 1.0 rests on run 09. RELEASE-OPEN
 
 Noticed and left alone: the model's case generator hangs when asked for
 every case at once (`python3 model/make_cases.py` without arguments, in
@@ -174,10 +189,12 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 Stages are redone when the content of their inputs or settings changes.
 The flow runs at 8 threads (`THREADS` in `flow/config.mk`) and detailed
 routing at 12 (`DRT_THREADS`), and its results repeat exactly at those
-counts only. On this machine the fourth pass took about 95 minutes of
-stage time to GDS, 51 of them in detailed routing, and a whole sign-off
-run 15 to 22 minutes at 4 to 6 cores while other runs shared the
-machine. CI (`.ci/run`, which calls `make test`)
-passed in 12.6 minutes on a clean clone of commit 24dc78c, with its CI
-script and flow settings of commit abaa004, with an empty HOME and a bare
-environment (`env -i`), while a flow run shared the machine.
+counts (the ECO's func database of run 11, routed at 8 threads, equals
+run 12's at 12). On this machine the fifth pass took 192 minutes of
+stage time to GDS in run 12, 61 of them in detailed routing and 81 in the
+ECO, and `make signoff` after the GDS took 39 minutes (run 14), with
+other runs sharing the machine. `make klayout-drc` took 80 minutes at
+four windows at a time (run 13). CI (`.ci/run`, which calls `make test`)
+passed in 14.5 minutes on a clean clone of commit d24c600, with an empty
+HOME and a bare environment (`env -i`), while a flow run shared the
+machine.
