@@ -61,3 +61,15 @@ Own checks
    ABUTMENT TIMING PASS ff: hold slack 19.0 ps at 50 ps of skew, met up to 69.0 ps
 
 and every fault target failed its check, as it must.
+
+Release
+-------
+
+``signoff run --release`` on the same database, with its own output
+folder, beside the command's own checks and the whole-die deck run::
+
+   SIGNOFF PASS cortona_hdrc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the same figures, and ``record`` passed against the figures that
+``--record`` had just written. This is release 1.1; release 1.0 was run
+09's layout.

@@ -159,7 +159,7 @@ figure that the stage does not give.
      - The flow's KLayout deck over the die
    * - 14
      - bd038f1
-     - ``make signoff`` on run 12's build with its views committed (SIGNOFF PASS, own checks 13 of 13)
+     - ``make signoff`` on run 12's build with its views committed (SIGNOFF PASS, own checks 13 of 13); ``signoff run --release`` PASS (release 1.1)
      - +11.9 (sign-off)
      - 0
      - +6.1 at FF (sign-off)

@@ -36,7 +36,9 @@ views were still the fourth pass's. Those views were then replaced by run
 12's (commit bd038f1, which changes no flow file), and run 14 ran `make
 signoff` on run 12's build folder: SIGNOFF PASS (29 checks passed, locked
 limits compared) and 13 of 13 own checks. A run of the command from an
-empty build folder at bd038f1 or later has not been made. RELEASE-STATUS
+empty build folder at bd038f1 or later has not been made. `signoff run
+--release` on the same database passed (**release 1.1**, 30 checks
+passed, run 14); release 1.0 was the fourth pass (run 09).
 
 The RTL is frozen (specification, section 10.5), and the outline is
 122.418 x 183.600 um of core (section 8.1).
@@ -140,7 +142,6 @@ Open:
   the wires of about 300 nets that the repair did not change.
 - The whole-die deck (run 13) ran on run 09's GDS, not on run 12's; the
   ECO's cells and wires were checked by sign-off's sampled windows only.
-- Release 1.0 rests on run 09. RELEASE-OPEN
 
 Noticed and left alone: the model's case generator hangs when asked for
 every case at once (`python3 model/make_cases.py` without arguments, in
