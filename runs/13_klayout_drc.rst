@@ -8,9 +8,9 @@ Run 13: The Flow's KLayout Deck Over the Die
 
 Sign-off runs the deck on a sample of the die's windows (50 of 247 in
 each run), so a clean verdict speaks for those windows only. This run
-checks every part of the die once with the flow's deck, the kit's
-``asap7.lydrc`` unchanged, on the GDS of run 09 (the released fourth
-pass, the one that sign-off's whole run of run 09 read).
+checks every part of the die with the flow's deck, the kit's
+``asap7.lydrc`` unchanged, first on the GDS of run 09 (the fourth pass,
+release 1.0) and then on that of run 12 (the fifth pass, release 1.1).
 
 Method
 ------
@@ -84,9 +84,29 @@ names from the description and from the doubled name.
 ``make klayout-drc-fault`` draws an M2 wire 10 nm wide into one window of
 4 x 4 um and failed on M2.W.1 (4 markers), as it must.
 
-What this does not cover
-------------------------
+On run 12's GDS
+---------------
 
-This run checked the GDS of run 09. The layout of run 12 differs from it
-by the ECO's cells and wires; on run 12 only sign-off's sampled windows
-were run.
+``make klayout-drc`` (commit 16be9d3, the scripts of commit d24c600) then
+ran the deck and the merge in one on the GDS of run 12, the fifth pass
+signed off in run 14, with sign-off's ``violations.txt`` of run 14 (same
+GDS, checked by its hash in sign-off's report), eight windows at a time,
+in 43 minutes::
+
+   drc_windows: 54 windows, 3975 markers in their cores, 129606 in halos (counted by the neighbour), 256 inside cells
+     in the die (core of a window):
+       M1.S.2                        531  stock blocks break it too (sign-off's list)
+       M1.S.4-5                        3  stock blocks break it too (sign-off's list)
+       M1.S.6                        503  stock blocks break it too (sign-off's list)
+       M4.S.3                         75  stock blocks break it too (sign-off's list)
+       M4.S.4                         39  stock blocks break it too (sign-off's list)
+       M4.S.5                        946  stock blocks break it too (sign-off's list)
+       M5.S.5                         50  stock blocks break it too (sign-off's list)
+       V1.S.4                       1828  stock blocks break it too (sign-off's list)
+     inside cells (each copy of the cell):
+       (the same ten rules and counts as on run 09's GDS)
+   PASS: no marker of a rule outside sign-off's list of 17 stock rules
+
+The ECO's cells and wires added a few markers of the routing rules that
+stock blocks break (M4.S.5 946 against 928, V1.S.4 1,828 against 1,817)
+and none of any other rule.

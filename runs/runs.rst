@@ -149,7 +149,7 @@ figure that the stage does not give.
      - ``make signoff`` with the ECO in the chain
    * - 13
      - 11826fa
-     - The flow's KLayout deck over the whole die of run 09 (54 windows), ``make klayout-drc``
+     - The flow's KLayout deck over the whole die of run 09 (54 windows), ``make klayout-drc``; then over run 12's die
      - --
      - --
      - --
