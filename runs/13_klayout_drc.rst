@@ -87,7 +87,7 @@ names from the description and from the doubled name.
 On run 12's GDS
 ---------------
 
-``make klayout-drc`` (commit 16be9d3, the scripts of commit d24c600) then
+``make klayout-drc`` (commit 5759bd6, the scripts of commit d24c600) then
 ran the deck and the merge in one on the GDS of run 12, the fifth pass
 signed off in run 14, with sign-off's ``violations.txt`` of run 14 (same
 GDS, checked by its hash in sign-off's report), eight windows at a time,
