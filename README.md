@@ -139,9 +139,16 @@ Open:
 - Each fresh router session in the ECO first reports some 430 to 690
   markers on a database that the session before left clean; where they
   lie was not read (runs 11 and 12). The router clears them by moving
-  the wires of about 300 nets that the repair did not change.
+  the wires of about 300 nets that the repair did not change, so the ECO
+  does not route the changed nets alone.
+- The ECO repairs no slew on the nets that it keeps (clock and
+  high-fanout nets); the 26 pins over the limit on the extraction of run
+  12 lay on such a net, and the trim stage's flavour exchange of its
+  driver cleared them.
 
-Noticed and left alone: the model's case generator hangs when asked for
+Noticed and left alone: nothing warns when a flow change makes the
+committed views stale, so a clean `make signoff` after such a change
+fails `rebuilt` until the new views are committed (run 12). The model's case generator hangs when asked for
 every case at once (`python3 model/make_cases.py` without arguments, in
 the `mismatch` scenario), so cases are made one by name. OpenROAD's
 resizer stops with EST-0104 after a master exchange inside an incremental
