@@ -201,6 +201,6 @@ stage time to GDS in run 12, 61 of them in detailed routing and 81 in the
 ECO, and `make signoff` after the GDS took 39 minutes (run 14), with
 other runs sharing the machine. `make klayout-drc` took 80 minutes at
 four windows at a time (run 13). CI (`.ci/run`, which calls `make test`)
-passed in 14.5 minutes on a clean clone of commit d24c600, with an empty
+passed in 14.0 minutes on a clean clone of commit 8b93801, with an empty
 HOME and a bare environment (`env -i`), while a flow run shared the
 machine.
