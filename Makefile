@@ -280,6 +280,25 @@ klayout-drc-fault:
 	@grep "^FAIL M2.W.1" $(DRC_FAULT_OUT)/summary.txt
 	@echo "the whole-die check failed the narrow M2 wire, as it must"
 
+# Markers that a fresh router session sees on a routed database, by layer,
+# type and the objects on each side: an analysis, which saves nothing back
+# to the flow. MARKERS_NDR = clear takes the nets' non-default rules off
+# first. The router needs about 24 GB here: never run it beside another
+# detailed route.
+MARKERS_DB   ?= $(OUT)/5_3_antenna.odb
+MARKERS_OUT  ?= build/router_markers
+MARKERS_NDR  ?= keep
+MARKERS_ITER ?= 1
+
+.PHONY: router-markers
+router-markers:
+	rm -rf $(MARKERS_OUT) && mkdir -p $(MARKERS_OUT)
+	MARKERS_DB=$(MARKERS_DB) MARKERS_OUT=$(MARKERS_OUT) MARKERS_NDR=$(MARKERS_NDR) MARKERS_ITER=$(MARKERS_ITER) \
+	  $(OPENROAD) $(SCRIPTS)/router_markers.tcl > $(MARKERS_OUT)/router.log 2>&1 \
+	  || { tail -20 $(MARKERS_OUT)/router.log; exit 1; }
+	python3 $(SCRIPTS)/router_markers.py $(MARKERS_OUT)/markers.rpt $(MARKERS_OUT)/nets.txt \
+	  | tee $(MARKERS_OUT)/summary.txt
+
 stream-out:
 	$(KLAYOUT) -r $(SCRIPTS)/stream.py -rd out=$(OUT)
 
