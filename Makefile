@@ -299,6 +299,25 @@ router-markers:
 	python3 $(SCRIPTS)/router_markers.py $(MARKERS_OUT)/markers.rpt $(MARKERS_OUT)/nets.txt \
 	  | tee $(MARKERS_OUT)/summary.txt
 
+# Which nets each ECO session gave new wires: on a changed cell, or moved by
+# the router alone, and then whether near a marker of router-markers (run
+# first on the database before the ECO). An analysis, which saves nothing.
+WIRES_OUT ?= build/eco_wires
+
+.PHONY: eco-wires
+eco-wires:
+	rm -rf $(WIRES_OUT) && mkdir -p $(WIRES_OUT)
+	for db in 5_3_antenna 5_4_eco_func 5_5_eco; do \
+	  WIRE_DUMP_DB=$(OUT)/$$db.odb WIRE_DUMP=$(WIRES_OUT)/$$db.txt $(OPENROAD) $(SCRIPTS)/wire_dump.tcl \
+	    > $(WIRES_OUT)/$$db.log 2>&1 || { tail -20 $(WIRES_OUT)/$$db.log; exit 1; }; \
+	done
+	{ echo "func session (5_3_antenna to 5_4_eco_func), markers of $(MARKERS_OUT)" && \
+	  python3 $(SCRIPTS)/wire_diff.py $(WIRES_OUT)/5_3_antenna.txt $(WIRES_OUT)/5_4_eco_func.txt \
+	    --markers $(MARKERS_OUT)/markers.rpt --radius 0.3 && \
+	  echo "shift session (5_4_eco_func to 5_5_eco)" && \
+	  python3 $(SCRIPTS)/wire_diff.py $(WIRES_OUT)/5_4_eco_func.txt $(WIRES_OUT)/5_5_eco.txt; \
+	} | tee $(WIRES_OUT)/summary.txt
+
 stream-out:
 	$(KLAYOUT) -r $(SCRIPTS)/stream.py -rd out=$(OUT)
 
