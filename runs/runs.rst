@@ -167,3 +167,23 @@ figure that the stage does not give.
      - 0 router, 0 deck markers
      - 11,791 (52.46%)
      - ``make signoff`` on run 12's build
+   * - 15
+     - 5aa1de4
+     - ``make signoff`` from an empty build folder: GDS, views, whole sign-off run (SIGNOFF PASS, own checks 13 of 13); every database equal to run 12's
+     - +11.9 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 11,791 (52.46%)
+     - ``make signoff`` from an empty build folder
+   * - 16
+     - c905e8c
+     - Markers of a fresh router session on the routed block (509, all on the clock tree's non-default spacing; 0 with the rules off) and the nets that each ECO session moves
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Markers of a fresh router session

@@ -23,13 +23,25 @@ def fail(message):
     sys.exit(1)
 
 
+def read_markers(path):
+    """The markers of a router report, each a match of MARKER."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(str(error))
+    markers = list(MARKER.finditer(text))
+    if sum(len(m.group(0)) for m in markers) != len(text):
+        fail(f"{path} holds text that is not a marker")
+    return markers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("nets")
     args = parser.parse_args()
+    markers = read_markers(args.report)
     try:
-        text = open(args.report).read()
         rows = open(args.nets).read().splitlines()
     except OSError as error:
         fail(str(error))
@@ -40,10 +52,6 @@ def main():
         if len(fields) != 3:
             fail(f"unparsed net table line: {row!r}")
         nets[fields[0]] = fields[1] + ("" if fields[2] == "-" else "/NDR")
-
-    markers = list(MARKER.finditer(text))
-    if sum(len(m.group(0)) for m in markers) != len(text):
-        fail("the report holds text that is not a marker")
 
     by_kind = collections.Counter()
     ndr_nets = set()

@@ -13,11 +13,10 @@
 
 import argparse
 import collections
-import re
 import sys
 
-MARKER = re.compile(r"violation type: (.+)\n\tsrcs:(.*)\n\tbbox = \(([-\d.]+), ([-\d.]+)\) - "
-                    r"\(([-\d.]+), ([-\d.]+)\) on Layer (\S+)\n")
+from router_markers import read_markers
+
 
 
 def fail(message):
@@ -78,14 +77,7 @@ def main():
                      if cells_before.get(name) != cells_after.get(name)}
     markers = []
     if args.markers:
-        try:
-            text = open(args.markers).read()
-        except OSError as error:
-            fail(str(error))
-        found = list(MARKER.finditer(text))
-        if sum(len(m.group(0)) for m in found) != len(text):
-            fail("the marker report holds text that is not a marker")
-        markers = [tuple(float(m.group(i)) for i in range(3, 7)) for m in found]
+        markers = [tuple(float(m.group(i)) for i in range(3, 7)) for m in read_markers(args.markers)]
 
     def near_marker(boxes_of_net):
         r = args.radius

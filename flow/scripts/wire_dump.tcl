@@ -6,7 +6,9 @@
 #   net NAME SIGTYPE RULE INSTANCE... with RULE the non-default rule or "-"
 #   wire LAYER XMIN YMIN XMAX YMAX ... (the net's shapes in sorted order)
 #   cell NAME MASTER
-# wire_diff.py compares two such files.
+# wire_diff.py compares two such files. The shape walk repeats wire_shapes
+# of eco.tcl, a stage input that this analysis leaves as it is; the two
+# should share one file at the ECO's next change.
 
 read_db $::env(WIRE_DUMP_DB)
 set block [ord::get_db_block]

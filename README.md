@@ -10,7 +10,7 @@ at one pixel per clock at 1.188 GHz. Four instances abut in a row, and a
 The block holds two 128x64 SRAMs for the skew FIFO and two 256x32 SRAMs for
 the ping-pong tone curve.
 
-![Routed block by unit, fourth pass](runs/layout.png)
+![Routed block by unit, fifth pass](runs/layout.png)
 
 The picture shows the routed fifth pass (run 12, the ECO in the chain)
 with its standard cells coloured by the unit of the top level that they
@@ -24,20 +24,21 @@ top level.
 
 ## Status
 
-**Signed off on the fifth pass.** `make signoff` gives SIGNOFF PASS of
-`cortona_hdrc` in `func` and `shift` at SS, TT and FF, with no open item,
-and every own check of the routed block passes (run 14, commit bd038f1,
-exit 0). The fifth pass adds to the fourth an ECO on the routed block
-(commit 11826fa): repair on the extraction at SS and FF in both modes,
-and routing of the changed nets only. `make signoff` from a clean clone
-of 11826fa (run 12) built it from synthesis; its sign-off failed only
-`rebuilt`, and its own checks only `model-check`, because the committed
-views were still the fourth pass's. Those views were then replaced by run
-12's (commit bd038f1, which changes no flow file), and run 14 ran `make
-signoff` on run 12's build folder: SIGNOFF PASS (29 checks passed, locked
-limits compared) and 13 of 13 own checks. A run of the command from an
-empty build folder at bd038f1 or later has not been made. `signoff run
---release` on the same database passed (**release 1.1**, 30 checks
+**Signed off on the fifth pass.** `make signoff`, run as one command in a
+fresh clone of 5aa1de4 whose build folder did not exist, rebuilt the
+fifth pass from synthesis and gave SIGNOFF PASS of `cortona_hdrc` in
+`func` and `shift` at SS, TT and FF, with every own check of the routed
+block passing (run 15: 28 checks passed, 13 of 13 own checks, exit 0,
+3 h 24 min). Its final database equals that of run 12, and its GDS too
+but for the records' dates; run 14 signed that build off with the locked
+limits compared (29 passed). Run 15's clone had no locked limits beside
+it, so `lock` read not applicable there; `signoff lock` on the clone with
+the limits put beside it passed. The
+fifth pass adds to the fourth an ECO on the routed block (commit
+11826fa): repair on the extraction at SS and FF in both modes, and
+routing of the nets whose wires it removed, though its router sessions
+also move about 300 other nets (run 16, see Open). `signoff run
+--release` on run 12's database passed (**release 1.1**, 30 checks
 passed, run 14); release 1.0 was the fourth pass (run 09).
 
 The RTL is frozen (specification, section 10.5), and the outline is
@@ -46,7 +47,8 @@ The RTL is frozen (specification, section 10.5), and the outline is
 The table below holds the targets against the measured results. Sign-off
 figures come from the whole `signoff run` with `--record` inside `make
 signoff` of run 14 (commit bd038f1, layout of run 12), the own checks'
-from the same command.
+from the same command; run 15 (commit 5aa1de4, from an empty build
+folder) gave the same figures and the same `runs/signoff.csv`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,8 +82,8 @@ Closed:
 - Closure: setup, hold and slew met at SS, TT and FF in both modes, with
   the drop, DRC in sign-off's windows, LVS, the clock trees, equivalence,
   gate-level simulation and every other check of the command, and every
-  own check of the routed block, in one `make signoff` (run 14). The
-  pending list is empty.
+  own check of the routed block, in one `make signoff` (run 14, and run
+  15 from an empty build folder). The pending list is empty.
 - Specification, interface, design review (DR-1 to DR-13, R-1 to R-4),
   bit-exact model, full RTL at `PIECES` = 2, and a twelve-run testbench,
   whose `core_reset` run also meets curve writes with a core reset and
@@ -123,24 +125,29 @@ Closed:
   of the grid's rules of run 04.
 - Own checks, each seen to fail on a bad input: four-state reset, scan
   flush, clock tree at SS, TT and FF, layout, floorplan and placement.
+- `make signoff` as one command from an empty build folder at a commit
+  that holds the fifth pass's views (run 15, commit 5aa1de4): SIGNOFF
+  PASS and 13 of 13 own checks, with the figures of run 14.
 
 Open:
-- `make signoff` from an empty build folder at the commit that holds the
-  fifth pass's views (bd038f1 or later) has not been run. Run 12 ran it
-  from empty at 11826fa (same flow files) and failed only on the stale
-  views; run 14 ran it on run 12's build at bd038f1 and passed. A run from
-  empty takes about 4 hours now (192 minutes of stage time to GDS in run
-  12, 81 of them in the ECO, and 39 minutes of sign-off and own checks).
 - The ECO compares masters by all their LEF shapes, and the kit's LEF
   draws the threshold implant as obstructions, so a flavour exchange
   counts as a change and its cell's nets are routed again (2 cells in run
   12). Comparing only routing and cut layers would mend it; it was left
   so that the committed flow rebuilds the signed-off layout.
-- Each fresh router session in the ECO first reports some 430 to 690
-  markers on a database that the session before left clean; where they
-  lie was not read (runs 11 and 12). The router clears them by moving
-  the wires of about 300 nets that the repair did not change, so the ECO
-  does not route the changed nets alone.
+- The ECO moves the wires of nets that its repair did not change: 315
+  in the func session and 278 in the shift session of runs 12 and 15,
+  beside 208 and 12 changed nets. Run 16 found the cause: a fresh router
+  session holds the kept clock wires to the clock tree's non-default rule
+  (twice the layers' spacing), and reports 509 markers on the untouched
+  routed block, every one on a net with that rule, 416 of them against
+  the supply; every net moved on unchanged cells in the func session lies
+  within 0.3 um of one. With the rules taken off, the same session
+  reports none. Sign-off holds those nets to the LEF's spacing, and the
+  whole-die deck finds no spacing marker. The mend (the rules off the
+  kept nets for the router session only) changes the layout, so it needs
+  new views and another run from an empty build folder, about 4 hours; it
+  was not made.
 - The ECO repairs no slew on the nets that it keeps (clock and
   high-fanout nets); the 26 pins over the limit on the extraction of run
   12 lay on such a net, and the trim stage's flavour exchange of its
@@ -148,12 +155,15 @@ Open:
 
 Noticed and left alone: nothing warns when a flow change makes the
 committed views stale, so a clean `make signoff` after such a change
-fails `rebuilt` until the new views are committed (run 12). The model's case generator hangs when asked for
-every case at once (`python3 model/make_cases.py` without arguments, in
-the `mismatch` scenario), so cases are made one by name. OpenROAD's
-resizer stops with EST-0104 after a master exchange inside an incremental
-global route (run 09).
-
+fails `rebuilt` until the new views are committed (run 12). The model's
+case generator hangs when asked for every case at once (`python3
+model/make_cases.py` without arguments, in the `mismatch` scenario), so
+cases are made one by name. OpenROAD's resizer stops with EST-0104 after
+a master exchange inside an incremental global route (run 09). The tree
+stage's database of run 15 differs from run 12's in 3 bytes, which were
+not read; the global route that reads it gave an equal database (run
+15). The flow's message FLW-0040 is used twice, by the drop estimate and
+by the delay-cell check.
 
 ## Repository
 
@@ -182,7 +192,7 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through global placement and scan stitching with the placement, early sign-off and floorplan checks |
-| `make gds` | The flow from synthesis to GDS in `build/cortona_hdrc`: after routing, the ECO (repair on the extraction in `func` and `shift`, routing of the changed nets only) and the trim stage on the ECO's extraction (the `axil_clk` root delay and slew, by threshold flavour) |
+| `make gds` | The flow from synthesis to GDS in `build/cortona_hdrc`: after routing, the ECO (repair on the extraction in `func` and `shift`, routing of the changed nets and of the kept nets beside the tree's markers, run 16) and the trim stage on the ECO's extraction (the `axil_clk` root delay and slew, by threshold flavour) |
 | `make eco` | The flow up to the ECO's database (`5_5_eco.odb`) |
 | `make signoff` | `make gds` and `make views`, then the whole `signoff run` with `--record`, then every own check of the routed block |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the routed block in `build/cortona_hdrc/views` |
@@ -190,16 +200,19 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ir-estimate` | The flow's own static drop estimate of the grid settings on a placed database |
 | `make klayout-drc` | The flow's KLayout deck, unchanged, over the whole die in 54 windows with a 2 um halo; fails on any rule that sign-off's drc of the same GDS did not list as one that stock blocks break (`DRC_STOCK`, its `violations.txt`) |
 | `make klayout-drc-fault` | The same on one window with a 10 nm M2 wire drawn in; must fail on M2.W.1 |
+| `make router-markers` | Analysis: the markers that a fresh router session reports on `5_3_antenna.odb` with every wire kept, by layer and by the nets on each side; `MARKERS_NDR=clear` takes the nets' non-default rules off first. About 24 GB: never beside a detailed route |
+| `make eco-wires` | Analysis: the nets that each ECO session gave new wires, on a changed cell or moved by the router alone, and whether near a marker of `make router-markers` |
 | `make picture`, `make picture-grid` | `runs/layout.png` and `runs/supply_grid.png` from the routed block |
 
 Stages are redone when the content of their inputs or settings changes.
 The flow runs at 8 threads (`THREADS` in `flow/config.mk`) and detailed
 routing at 12 (`DRT_THREADS`), and its results repeat exactly at those
 counts (the ECO's func database of run 11, routed at 8 threads, equals
-run 12's at 12). On this machine the fifth pass took 192 minutes of
-stage time to GDS in run 12, 61 of them in detailed routing and 81 in the
-ECO, and `make signoff` after the GDS took 39 minutes (run 14), with
-other runs sharing the machine. `make klayout-drc` took 80 minutes at
+run 12's at 12, and run 15 rebuilt run 12's databases). On this machine
+`make signoff` from an empty build folder took 3 h 24 min (run 15): 163
+minutes of stage time to GDS, 50 of them in detailed routing and 65 in
+the ECO, then the views, 27 minutes of sign-off and 8 of own checks. Run 12 took
+192 minutes to GDS with more runs sharing the machine. `make klayout-drc` took 80 minutes at
 four windows at a time (run 13). CI (`.ci/run`, which calls `make test`)
 passed in 14.0 minutes on a clean clone of commit 8b93801, with an empty
 HOME and a bare environment (`env -i`), while a flow run shared the
