@@ -318,6 +318,22 @@ eco-wires:
 	  python3 $(SCRIPTS)/wire_diff.py $(WIRES_OUT)/5_4_eco_func.txt $(WIRES_OUT)/5_5_eco.txt; \
 	} | tee $(WIRES_OUT)/summary.txt
 
+# The ECO with the clock tree's non-default rules taken off the kept nets
+# for its router sessions only (run 16's finding): a trial beside the flow,
+# which runs eco.tcl unchanged from a copy of the routed block and saves
+# its databases and report in ECO_TRIAL_OUT. About 32 GB at peak.
+ECO_TRIAL_OUT ?= build/eco_ndr_trial
+
+.PHONY: eco-ndr-trial
+eco-ndr-trial:
+	rm -rf $(ECO_TRIAL_OUT) && mkdir -p $(ECO_TRIAL_OUT)/reports $(ECO_TRIAL_OUT)/logs
+	cp $(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna.spef $(ECO_TRIAL_OUT)/
+	for step in func shift; do \
+	  ECO_STEP=$$step OUT=$(ECO_TRIAL_OUT) $(OPENROAD) $(SCRIPTS)/eco_ndr_trial.tcl \
+	    > $(ECO_TRIAL_OUT)/logs/eco_$$step.log 2>&1 || { tail -20 $(ECO_TRIAL_OUT)/logs/eco_$$step.log; exit 1; }; \
+	done
+	cat $(ECO_TRIAL_OUT)/reports/5_eco.txt
+
 stream-out:
 	$(KLAYOUT) -r $(SCRIPTS)/stream.py -rd out=$(OUT)
 
