@@ -337,15 +337,16 @@ eco-ndr-trial:
 # The trial's ECO carried to GDS and signed off. The stamps name their
 # inputs by path, so this runs in place on the build folder: run it in a
 # second clone whose build folder is a copy of the flow's, never in the
-# project's own (ECO_TRIAL_IN_PLACE=yes is required). The trial's ECO
-# databases replace the flow's (newer than their stamps, so no ECO stage
+# project's own (ECO_TRIAL_IN_PLACE=yes is required). The trial's last
+# database and its extraction replace the shift session's (newer than its
+# stamp, and the func session's output is left as it is, so no ECO stage
 # runs again), the stages after the ECO and the views are rebuilt from
 # them, and sign-off and the own checks run without --record. rebuilt
 # fails, as the committed views are the flow's.
 .PHONY: eco-ndr-trial-signoff
 eco-ndr-trial-signoff:
 	@[ "$(ECO_TRIAL_IN_PLACE)" = yes ] || { echo "eco-ndr-trial-signoff replaces $(OUT)'s ECO: set ECO_TRIAL_IN_PLACE=yes in a copy"; exit 1; }
-	for file in 5_4_eco_func.odb 5_4_eco_func.spef 5_5_eco.odb 5_5_eco.spef reports/5_eco.txt; do \
+	for file in 5_5_eco.odb 5_5_eco.spef reports/5_eco.txt; do \
 	  cp $(ECO_TRIAL_OUT)/$$file $(OUT)/$$file && touch $(OUT)/$$file || exit 1; \
 	done
 	$(MAKE) --no-print-directory gds views
