@@ -187,3 +187,13 @@ figure that the stage does not give.
      - --
      - --
      - Markers of a fresh router session
+   * - 17
+     - 2a3464c
+     - ECO trial with the tree's non-default rules off the kept nets while routing: only the changed nets routed (208 and 2); to GDS and sign-off (FAIL on ``rebuilt`` alone: committed views are the fifth pass's)
+     - +11.8 (sign-off)
+     - 0
+     - +6.9 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 52.46% utilization
+     - ECO trial, non-default rules off the kept nets

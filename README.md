@@ -144,10 +144,15 @@ Open:
   the supply; every net moved on unchanged cells in the func session lies
   within 0.3 um of one. With the rules taken off, the same session
   reports none. Sign-off holds those nets to the LEF's spacing, and the
-  whole-die deck finds no spacing marker. The mend (the rules off the
-  kept nets for the router session only) changes the layout, so it needs
-  new views and another run from an empty build folder, about 4 hours; it
-  was not made.
+  whole-die deck finds no spacing marker. Run 17 tried the mend beside
+  the flow (`make eco-ndr-trial`: the rules off the nets with wires for
+  each router call only, `eco.tcl` unchanged): the sessions routed the
+  208 and 2 changed nets and no other, in 29 minutes in place of 60, and
+  the block passed every sign-off check but `rebuilt`, and every own
+  check but `model-check` (both read the committed views; setup +11.8
+  ps, hold +6.9 ps). The mend is not in the flow, since it changes the
+  layout: it needs new views and another `make signoff` from an empty
+  build folder (about 3 hours).
 - The ECO repairs no slew on the nets that it keeps (clock and
   high-fanout nets); the 26 pins over the limit on the extraction of run
   12 lay on such a net, and the trim stage's flavour exchange of its
@@ -201,6 +206,8 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make klayout-drc` | The flow's KLayout deck, unchanged, over the whole die in 54 windows with a 2 um halo; fails on any rule that sign-off's drc of the same GDS did not list as one that stock blocks break (`DRC_STOCK`, its `violations.txt`) |
 | `make klayout-drc-fault` | The same on one window with a 10 nm M2 wire drawn in; must fail on M2.W.1 |
 | `make router-markers` | Analysis: the markers that a fresh router session reports on `5_3_antenna.odb` with every wire kept, by layer and by the nets on each side; `MARKERS_NDR=clear` takes the nets' non-default rules off first. About 24 GB: never beside a detailed route |
+| `make eco-ndr-trial` | Trial: the ECO (`eco.tcl` unchanged) on a copy of the routed block, with the clock tree's non-default rules off the nets with wires during each router call, in `build/eco_ndr_trial` |
+| `make eco-ndr-trial-signoff ECO_TRIAL_IN_PLACE=yes` | Trial: the trial's ECO carried to GDS, views, sign-off (no `--record`) and the own checks, in place; only in a second clone whose build folder is a copy of the flow's |
 | `make eco-wires` | Analysis: the nets that each ECO session gave new wires, on a changed cell or moved by the router alone, and whether near a marker of `make router-markers` |
 | `make picture`, `make picture-grid` | `runs/layout.png` and `runs/supply_grid.png` from the routed block |
 
