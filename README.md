@@ -33,11 +33,12 @@ block passing (run 15: 28 checks passed, 13 of 13 own checks, exit 0,
 but for the records' dates; run 14 signed that build off with the locked
 limits compared (29 passed). Run 15's clone had no locked limits beside
 it, so `lock` read not applicable there; `signoff lock` on the clone with
-the limits put beside it passed. The
-fifth pass adds to the fourth an ECO on the routed block (commit
-11826fa): repair on the extraction at SS and FF in both modes, and
-routing of the nets whose wires it removed, though its router sessions
-also move about 300 other nets (run 16, see Open). `signoff run
+the limits put beside it passed. The fifth pass adds to the fourth an
+ECO on the routed block (commit 11826fa): repair on the extraction at SS
+and FF in both modes, and routing of the nets whose wires it removed,
+though its router sessions also move about 300 other nets; the cause is
+found and a mend tried beside the flow (runs 16 and 17, see Open).
+`signoff run
 --release` on run 12's database passed (**release 1.1**, 30 checks
 passed, run 14); release 1.0 was the fourth pass (run 09).
 
@@ -168,7 +169,8 @@ a master exchange inside an incremental global route (run 09). The tree
 stage's database of run 15 differs from run 12's in 3 bytes, which were
 not read; the global route that reads it gave an equal database (run
 15). The flow's message FLW-0040 is used twice, by the drop estimate and
-by the delay-cell check.
+by the delay-cell check. `wire_dump.tcl` repeats the ECO's walk over a
+net's wire shapes; sharing one file would change a stage input.
 
 ## Repository
 
