@@ -223,6 +223,6 @@ minutes of stage time to GDS, 50 of them in detailed routing and 65 in
 the ECO, then the views, 27 minutes of sign-off and 8 of own checks. Run 12 took
 192 minutes to GDS with more runs sharing the machine. `make klayout-drc` took 80 minutes at
 four windows at a time (run 13). CI (`.ci/run`, which calls `make test`)
-passed in 14.0 minutes on a clean clone of commit 8b93801, with an empty
-HOME and a bare environment (`env -i`), while a flow run shared the
-machine.
+passed in 14.5 minutes on a clean clone of commit 2d7a4f9, with an empty
+HOME and a bare environment (`env -i`); later commits change the README
+only.
