@@ -147,19 +147,19 @@ $(eval $(call stage,antenna,$(OUT)/5_3_antenna.odb, \
 # changed nets in func and in shift mode, each in a session of its own
 # that extracts its result
 $(eval $(call stage,eco_extract,$(OUT)/5_3_antenna.spef, \
-  $(OUT)/5_3_antenna.odb $(SCRIPTS)/eco.tcl $(TCL_COMMON), \
+  $(OUT)/5_3_antenna.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/wire_shapes.tcl $(TCL_COMMON), \
   $(ROUTE_VARS) $(ECO_VARS) $(KIT_VARS), \
   ECO_STEP=extract $(OPENROAD) $(SCRIPTS)/eco.tcl))
 
 $(eval $(call stage,eco_func,$(OUT)/5_4_eco_func.odb, \
-  $(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna.spef $(SCRIPTS)/eco.tcl $(TCL_COMMON), \
+  $(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna.spef $(SCRIPTS)/eco.tcl $(SCRIPTS)/wire_shapes.tcl $(TCL_COMMON), \
   $(ROUTE_VARS) $(ECO_VARS) $(KIT_VARS), \
   ECO_STEP=func $(OPENROAD) $(SCRIPTS)/eco.tcl))
 
 $(OUT)/5_4_eco_func.spef: $(OUT)/5_4_eco_func.odb ;
 
 $(eval $(call stage,eco_shift,$(OUT)/5_5_eco.odb, \
-  $(OUT)/5_4_eco_func.odb $(OUT)/5_4_eco_func.spef $(SCRIPTS)/eco.tcl $(TCL_COMMON), \
+  $(OUT)/5_4_eco_func.odb $(OUT)/5_4_eco_func.spef $(SCRIPTS)/eco.tcl $(SCRIPTS)/wire_shapes.tcl $(TCL_COMMON), \
   $(ROUTE_VARS) $(ECO_VARS) $(KIT_VARS), \
   ECO_STEP=shift $(OPENROAD) $(SCRIPTS)/eco.tcl))
 
@@ -317,42 +317,6 @@ eco-wires:
 	  echo "shift session (5_4_eco_func to 5_5_eco)" && \
 	  python3 $(SCRIPTS)/wire_diff.py $(WIRES_OUT)/5_4_eco_func.txt $(WIRES_OUT)/5_5_eco.txt; \
 	} | tee $(WIRES_OUT)/summary.txt
-
-# The ECO with the clock tree's non-default rules taken off the kept nets
-# for its router sessions only (run 16's finding): a trial beside the flow,
-# which runs eco.tcl unchanged from a copy of the routed block and saves
-# its databases and report in ECO_TRIAL_OUT. About 32 GB at peak.
-ECO_TRIAL_OUT ?= build/eco_ndr_trial
-
-.PHONY: eco-ndr-trial
-eco-ndr-trial:
-	rm -rf $(ECO_TRIAL_OUT) && mkdir -p $(ECO_TRIAL_OUT)/reports $(ECO_TRIAL_OUT)/logs
-	cp $(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna.spef $(ECO_TRIAL_OUT)/
-	for step in func shift; do \
-	  ECO_STEP=$$step OUT=$(ECO_TRIAL_OUT) $(OPENROAD) $(SCRIPTS)/eco_ndr_trial.tcl \
-	    > $(ECO_TRIAL_OUT)/logs/eco_$$step.log 2>&1 || { tail -20 $(ECO_TRIAL_OUT)/logs/eco_$$step.log; exit 1; }; \
-	done
-	cat $(ECO_TRIAL_OUT)/reports/5_eco.txt
-
-# The trial's ECO carried to GDS and signed off. The stamps name their
-# inputs by path, so this runs in place on the build folder: run it in a
-# second clone whose build folder is a copy of the flow's, never in the
-# project's own (ECO_TRIAL_IN_PLACE=yes is required). The trial's last
-# database and its extraction replace the shift session's (newer than its
-# stamp, and the func session's output is left as it is, so no ECO stage
-# runs again), the stages after the ECO and the views are rebuilt from
-# them, and sign-off and the own checks run without --record. rebuilt
-# fails, as the committed views are the flow's.
-.PHONY: eco-ndr-trial-signoff
-eco-ndr-trial-signoff:
-	@[ "$(ECO_TRIAL_IN_PLACE)" = yes ] || { echo "eco-ndr-trial-signoff replaces $(OUT)'s ECO: set ECO_TRIAL_IN_PLACE=yes in a copy"; exit 1; }
-	for file in 5_5_eco.odb 5_5_eco.spef reports/5_eco.txt; do \
-	  cp $(ECO_TRIAL_OUT)/$$file $(OUT)/$$file && touch $(OUT)/$$file || exit 1; \
-	done
-	$(MAKE) --no-print-directory gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D out=$(OUT) --out build/signoff-eco-trial; verdict=$$?; \
-	tests/run_checks.sh $(OWN_LAYOUT_CHECKS); checks=$$?; \
-	exit $$(( verdict || checks ))
 
 stream-out:
 	$(KLAYOUT) -r $(SCRIPTS)/stream.py -rd out=$(OUT)

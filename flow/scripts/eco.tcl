@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/wire_shapes.tcl
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
@@ -81,30 +82,6 @@ proc expect_wires {net} {
                             || [dict get $::shapes_before $name] ne "")}
 }
 
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set shapes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set layer [[$shape getTechVia] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return [lsort $shapes]
-}
-
 proc all_wire_shapes {} {
   set result [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -116,8 +93,10 @@ proc all_wire_shapes {} {
 }
 
 # The shapes that a master shows the router: its size, its pins and its
-# obstructions. The kit's threshold flavours of one cell draw the same
-# shapes, so a flavour exchange leaves every wire valid (as in the trim
+# obstructions on routing and cut layers. The kit's threshold flavours of
+# one cell draw the same such shapes and differ only in the implant layers
+# that their LEF draws as obstructions (LVTN, SLVTP and the like), which no
+# wire meets; so a flavour exchange leaves every wire valid (as in the trim
 # stage), while a change of drive strength does not.
 proc master_shapes {master} {
   set name [$master getName]
@@ -137,6 +116,9 @@ proc master_shapes {master} {
   set boxes {}
   foreach box [$master getObstructions] {
     set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} {
+      continue
+    }
     lappend boxes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
                      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -339,6 +321,27 @@ utl::info FLW 24 "$unwired nets to route: [dict size $changed_nets] changed by t
 # ----------------------------------------------------------------------------
 # Detailed routing of the nets without wires
 # ----------------------------------------------------------------------------
+# The clock tree's nets carry the tree builder's non-default rule (double
+# spacing), which their routed wires do not keep next to the rails; a fresh
+# router session reports every such spot (509 markers on the routed block,
+# none without the rules) and moves some 300 untouched nets to clear them.
+# Each net that has wires when the router starts therefore loses its rule
+# for the router call and gets it back after it, so that the router routes
+# the nets without wires and leaves the rest as they are; a net routed
+# again keeps its rule.
+proc clear_kept_rules {} {
+  set cleared {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend cleared $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 73 "[expr {[llength $cleared] / 2}] nets with wires routed without their non-default rule."
+  return $cleared
+}
+
 # A pin that loses its access point (DRT-1231) stops the router, even on a net
 # that the repair did not touch. That net loses its wires too, and the router
 # runs again.
@@ -347,12 +350,16 @@ set drt_log $::env(OUT)/logs/eco_${step}_drt.log
 close [open $drt_log w]
 set route_start [clock seconds]
 for {set attempt 1} {$unwired > 0} {incr attempt} {
+  set cleared [clear_kept_rules]
   set failed [catch {
     tee -file $drt_log -append [list detailed_route \
       -droute_end_iter $::env(DRT_ITERATIONS) \
       -output_drc      $::env(OUT)/reports/5_eco_${step}_drc.rpt \
       -verbose 1]
   } message]
+  foreach {net rule} $cleared {
+    $net setNonDefaultRule $rule
+  }
   if {!$failed} {
     break
   }
@@ -386,9 +393,8 @@ close $stream
 # Wiring check
 # ----------------------------------------------------------------------------
 # Every other net keeps its wires unless the detailed router moved it to clear
-# a violation. A fresh router session reports the root clock nets' spacing to
-# the rails (their non-default rule) as violations, so each session moves some
-# clock wires near those pins.
+# a violation; with the non-default rules off the nets with wires, none is
+# expected to move.
 set shapes_after [all_wire_shapes]
 set kept 0
 set rerouted 0

@@ -6,10 +6,10 @@
 #   net NAME SIGTYPE RULE INSTANCE... with RULE the non-default rule or "-"
 #   wire LAYER XMIN YMIN XMAX YMAX ... (the net's shapes in sorted order)
 #   cell NAME MASTER
-# wire_diff.py compares two such files. The shape walk repeats wire_shapes
-# of eco.tcl, a stage input that this analysis leaves as it is; the two
-# should share one file at the ECO's next change.
+# wire_diff.py compares two such files. The shape walk is the ECO's own
+# (wire_shapes.tcl).
 
+source $::env(FLOW_DIR)/scripts/wire_shapes.tcl
 read_db $::env(WIRE_DUMP_DB)
 set block [ord::get_db_block]
 set out [open $::env(WIRE_DUMP) w]
@@ -19,9 +19,6 @@ foreach inst [$block getInsts] {
   puts $out "cell [$inst getName] [[$inst getMaster] getName]"
 }
 
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 set count 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
@@ -33,23 +30,7 @@ foreach net [$block getNets] {
     lappend insts [[$iterm getInst] getName]
   }
   puts $out "net [$net getName] [$net getSigType] [expr {$rule eq {NULL} ? {-} : [$rule getName]}] $insts"
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set layer [[$shape getTechVia] getName]
-        } else {
-          set layer [[$shape getTechLayer] getName]
-        }
-        lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-      }
-    }
-  }
-  puts $out "wire [join [lsort $shapes] { }]"
+  puts $out "wire [join [wire_shapes $net] { }]"
   incr count
 }
 close $out

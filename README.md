@@ -199,7 +199,7 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through global placement and scan stitching with the placement, early sign-off and floorplan checks |
-| `make gds` | The flow from synthesis to GDS in `build/cortona_hdrc`: after routing, the ECO (repair on the extraction in `func` and `shift`, routing of the changed nets and of the kept nets beside the tree's markers, run 16) and the trim stage on the ECO's extraction (the `axil_clk` root delay and slew, by threshold flavour) |
+| `make gds` | The flow from synthesis to GDS in `build/cortona_hdrc`: after routing, the ECO (repair on the extraction in `func` and `shift`, then routing of the nets without wires, with the clock tree's non-default rules off the nets that keep theirs) and the trim stage on the ECO's extraction (the `axil_clk` root delay and slew, by threshold flavour) |
 | `make eco` | The flow up to the ECO's database (`5_5_eco.odb`) |
 | `make signoff` | `make gds` and `make views`, then the whole `signoff run` with `--record`, then every own check of the routed block |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the routed block in `build/cortona_hdrc/views` |
@@ -208,8 +208,6 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make klayout-drc` | The flow's KLayout deck, unchanged, over the whole die in 54 windows with a 2 um halo; fails on any rule that sign-off's drc of the same GDS did not list as one that stock blocks break (`DRC_STOCK`, its `violations.txt`) |
 | `make klayout-drc-fault` | The same on one window with a 10 nm M2 wire drawn in; must fail on M2.W.1 |
 | `make router-markers` | Analysis: the markers that a fresh router session reports on `5_3_antenna.odb` with every wire kept, by layer and by the nets on each side; `MARKERS_NDR=clear` takes the nets' non-default rules off first. About 24 GB: never beside a detailed route |
-| `make eco-ndr-trial` | Trial: the ECO (`eco.tcl` unchanged) on a copy of the routed block, with the clock tree's non-default rules off the nets with wires during each router call, in `build/eco_ndr_trial` |
-| `make eco-ndr-trial-signoff ECO_TRIAL_IN_PLACE=yes` | Trial: the trial's ECO carried to GDS, views, sign-off (no `--record`) and the own checks, in place; only in a second clone whose build folder is a copy of the flow's |
 | `make eco-wires` | Analysis: the nets that each ECO session gave new wires, on a changed cell or moved by the router alone, and whether near a marker of `make router-markers` |
 | `make picture`, `make picture-grid` | `runs/layout.png` and `runs/supply_grid.png` from the routed block |
 
