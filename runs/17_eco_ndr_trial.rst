@@ -91,3 +91,6 @@ committed views), with hold 0.7 ps better and setup 0.2 ps worse. The mend is
 not in the flow: taking it in changes the layout, so the views must be
 written from the new build and committed, and ``make signoff`` run again
 from an empty build folder (about 3 hours with the faster ECO).
+
+The trial's targets and ``eco_ndr_trial.tcl`` were removed at 8453d24,
+which takes the mend into ``eco.tcl`` (run 18).

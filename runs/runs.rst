@@ -197,3 +197,13 @@ figure that the stage does not give.
      - 0 router, 0 deck markers
      - 52.46% utilization
      - ECO trial, non-default rules off the kept nets
+   * - 18
+     - 8453d24
+     - ECO routes only the nets without wires (tree's non-default rules off the nets with wires while routing; masters compared on routing and cut layers): 208 nets in func, all on changed cells, 0 in shift; ``make gds views`` on run 12's build, whole sign-off run (SIGNOFF PASS, 30 passed) and own checks 13 of 13
+     - +11.8 (sign-off)
+     - 0
+     - +6.9 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 52.46% utilization
+     - ECO routes only the nets without wires

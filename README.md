@@ -10,9 +10,9 @@ at one pixel per clock at 1.188 GHz. Four instances abut in a row, and a
 The block holds two 128x64 SRAMs for the skew FIFO and two 256x32 SRAMs for
 the ping-pong tone curve.
 
-![Routed block by unit, fifth pass](runs/layout.png)
+![Routed block by unit, sixth pass](runs/layout.png)
 
-The picture shows the routed fifth pass (run 12, the ECO in the chain)
+The picture shows the routed sixth pass (run 18's build, commit 8453d24)
 with its standard cells coloured by the unit of the top level that they
 belong to, the four SRAMs and the pass-through register column on the
 east edge (`make picture`). The supply grid, unchanged since the third
@@ -24,67 +24,63 @@ top level.
 
 ## Status
 
-**Signed off on the fifth pass.** `make signoff`, run as one command in a
-fresh clone of 5aa1de4 whose build folder did not exist, rebuilt the
-fifth pass from synthesis and gave SIGNOFF PASS of `cortona_hdrc` in
-`func` and `shift` at SS, TT and FF, with every own check of the routed
-block passing (run 15: 28 checks passed, 13 of 13 own checks, exit 0,
-3 h 24 min). Its final database equals that of run 12, and its GDS too
-but for the records' dates; run 14 signed that build off with the locked
-limits compared (29 passed). Run 15's clone had no locked limits beside
-it, so `lock` read not applicable there; `signoff lock` on the clone with
-the limits put beside it passed. The fifth pass adds to the fourth an
-ECO on the routed block (commit 11826fa): repair on the extraction at SS
-and FF in both modes, and routing of the nets whose wires it removed,
-though its router sessions also move about 300 other nets; the cause is
-found and a mend tried beside the flow (runs 16 and 17, see Open).
-`signoff run
---release` on run 12's database passed (**release 1.1**, 30 checks
-passed, run 14); release 1.0 was the fourth pass (run 09).
+**Signed off on the sixth pass; its `make signoff` from an empty build
+folder is run 19.** The sixth pass (commit 8453d24) changes only the
+ECO on the routed block: its router sessions now route the nets left
+without wires and no other, since the clock tree's non-default rules are
+taken off the nets that keep their wires for each router call (runs 16
+to 18). The whole `signoff run` on that build, with the locked limits
+compared, gave SIGNOFF PASS of `cortona_hdrc` in `func` and `shift` at
+SS, TT and FF (30 checks passed), and every own check of the routed
+block passed (13 of 13; run 18). The fifth pass was signed off by `make
+signoff` from an empty build folder (run 15: SIGNOFF PASS, 13 of 13 own
+checks, 3 h 24 min) and released with `signoff run --release` (**release
+1.1**, run 14); release 1.0 was the fourth pass (run 09).
 
 The RTL is frozen (specification, section 10.5), and the outline is
 122.418 x 183.600 um of core (section 8.1).
 
-The table below holds the targets against the measured results. Sign-off
-figures come from the whole `signoff run` with `--record` inside `make
-signoff` of run 14 (commit bd038f1, layout of run 12), the own checks'
-from the same command; run 15 (commit 5aa1de4, from an empty build
-folder) gave the same figures and the same `runs/signoff.csv`.
+The table below holds the targets against the measured results of the
+sixth pass. Sign-off figures come from the whole `signoff run` of run 18
+(commit 8453d24, without `--record`; `record` passed against run 14's
+`runs/signoff.csv`), the own checks' from the list that `make signoff`
+runs, on the same build.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, slack >= 0 | +11.9 ps (`rst_n` to an AXI4-Lite register); shift +2,137 ps | sign-off, run 14 |
-| Hold at SS, TT and FF | slack >= 0 | +6.1 ps at FF (`curve_wr_addr[4]` to a curve SRAM's address, an estimate), both modes | sign-off, run 14 |
-| Slew at SS | Liberty's limit, 320 ps | 312.7 ps worst, 0 pins over | sign-off, run 14 |
-| Throughput | >= 1.0 pixel per cycle | 1.0000 | bench `workload`, run 14 |
-| Latency | <= 24 cycles | 18 | bench `workload`, run 14 |
-| Cells | about 50,000, at most 100,000 | 62,054 synthesized, 75,360 placed | sign-off `size` and `placement`, run 14 |
-| Die | at most 23,533 um2, width / height 0.66 to 0.67 | 23,532 um2, 0.666 | sign-off, run 14 |
-| Utilization | 52 +/- 2% | 52.46% | `make layout-check`, run 14 |
-| SLVT share | <= 25% of cells | 9.79% | `make layout-check`, run 14 |
-| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 271.7 ps (latest register), 45.3 ps | `make clock-check`, run 14 |
-| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 267.2 ps, 10.6 ps | `make clock-check`, run 14 |
-| `axil_clk` less `clk` mean insertion | specification, section 8.4 (12 ps) | +4.6 ps SS, -2.7 ps TT, -7.4 ps FF | `make clock-check`, run 14 |
-| Liberty views against the block | every port arc within 10 ps | worst 0.8 ps over 8,064 arcs at SS, TT and FF | `make model-check`, run 14 |
-| Four instances abutted | pins on their twins, pass-through met | met up to 69.0 ps of skew at FF; 50 ps allowed | `make abutment-check`, run 14 |
-| Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | sign-off, run 14 |
-| DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean (50 of 247 windows) | sign-off, run 14 |
-| DRC (the flow's deck over the whole die) | no rule that stock blocks keep | clean (54 windows with a 2 um halo) | `make klayout-drc`, run 13 |
-| LVS (metal traced to pins) | no open or short | clean | sign-off, run 14 |
-| Line and branch coverage | >= 90% | 100% lines, 99.4% branches | sign-off, run 14 |
-| Mutants caught | >= 85% (70% in control) | 100%, 100% | sign-off, run 14 |
-| Power at SS, workload | -- | 50.6 mW (SRAMs estimated) | sign-off, run 14 |
+| Core clock, setup at SS | 841.7 ps, slack >= 0 | +11.8 ps (`dq_clip[16]` to a composer register); shift +2,137 ps | sign-off, run 18 |
+| Hold at SS, TT and FF | slack >= 0 | +6.9 ps at FF (`curve_wr_addr[4]` to a curve SRAM's address, an estimate), both modes | sign-off, run 18 |
+| Slew at SS | Liberty's limit, 320 ps | 312.7 ps worst, 0 pins over | sign-off, run 18 |
+| Throughput | >= 1.0 pixel per cycle | 1.0000 | bench `workload`, run 18 |
+| Latency | <= 24 cycles | 18 | bench `workload`, run 18 |
+| Cells | about 50,000, at most 100,000 | 62,054 synthesized, 75,354 placed | sign-off `size`, `make layout-check`, run 18 |
+| Die | at most 23,533 um2, width / height 0.66 to 0.67 | 23,532 um2, 0.666 | sign-off, run 18 |
+| Utilization | 52 +/- 2% | 52.46% | `make layout-check`, run 18 |
+| SLVT share | <= 25% of cells | 9.80% | `make layout-check`, run 18 |
+| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 271.5 ps (latest register), 45.0 ps | `make clock-check`, run 18 |
+| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 267.7 ps, 10.6 ps | `make clock-check`, run 18 |
+| `axil_clk` less `clk` mean insertion | specification, section 8.4 (12 ps) | +5.5 ps SS, -2.0 ps TT, -6.9 ps FF | `make clock-check`, run 18 |
+| Liberty views against the block | every port arc within 10 ps | worst 0.8 ps over 8,064 arcs at SS, TT and FF | `make model-check`, run 18 |
+| Four instances abutted | pins on their twins, pass-through met | met up to 69.1 ps of skew at FF; 50 ps allowed | `make abutment-check`, run 18 |
+| Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | sign-off, run 18 |
+| DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean (50 of 247 windows) | sign-off, run 18 |
+| DRC (the flow's deck over the whole die) | no rule that stock blocks keep | clean on the fifth pass (54 windows with a 2 um halo); sixth pass running | `make klayout-drc`, run 13 |
+| LVS (metal traced to pins) | no open or short | clean | sign-off, run 18 |
+| Line and branch coverage | >= 90% | 100% lines, 99.4% branches | sign-off, run 18 |
+| Mutants caught | >= 85% (70% in control) | 100%, 100% | sign-off, run 18 |
+| Power at SS, workload | -- | 50.6 mW (SRAMs estimated) | sign-off, run 18 |
 
 Paths and power that touch the SRAMs are estimates, since their timing and
 power views are typical only. Scan flush passed on 16 chains and 8,379
-flip-flops (run 14).
+flip-flops (run 18).
 
 Closed:
 - Closure: setup, hold and slew met at SS, TT and FF in both modes, with
   the drop, DRC in sign-off's windows, LVS, the clock trees, equivalence,
   gate-level simulation and every other check of the command, and every
   own check of the routed block, in one `make signoff` (run 14, and run
-  15 from an empty build folder). The pending list is empty.
+  15 from an empty build folder), and on the sixth pass in run 18. The
+  pending list is empty.
 - Specification, interface, design review (DR-1 to DR-13, R-1 to R-4),
   bit-exact model, full RTL at `PIECES` = 2, and a twelve-run testbench,
   whose `core_reset` run also meets curve writes with a core reset and
@@ -96,8 +92,8 @@ Closed:
   in run 07), and hold is repaired in both modes after the chains are
   stitched.
 - The flow's figures agree with sign-off's on the same database: setup
-  +12.2 against +11.939 ps, hold +6.1 against +6.127 ps (run 12's
-  layout; run 09: +11.7 against +11.739, +3.0 against +2.943).
+  +11.8 against +11.773 ps, hold +6.9 against +6.862 ps (run 18; run 12's
+  layout: +12.2 against +11.939, +6.1 against +6.127).
 - The clock trees: the `axil_clk` root delay alternates two threshold
   flavours of one buffer and is trimmed after the tree's legalization and
   on the extraction after the ECO; the constraints carry 12 ps between
@@ -114,12 +110,24 @@ Closed:
 - The ECO on the routed block, a stage of the chain to GDS (runs 11 and
   12, commit 11826fa): repair on the extraction at SS and FF in `func`
   and `shift` with 8 ps of hold margin, and routing of the nets whose
-  wires changed. In run 12 the func session routed 523 of 75,344 nets
-  again (208 changed by the repair) and the shift session 290 (12
-  changed), each to 0 violations; hold at FF went from +2.9 ps (run 09)
-  to +6.1 ps. Run 08's router stops came from the script taking the
-  wires of scan enable branches (a resized scan flip-flop); clock and
-  high-fanout nets are now kept.
+  wires changed; hold at FF went from +2.9 ps (run 09) to +6.1 ps. Run
+  08's router stops came from the script taking the wires of scan enable
+  branches (a resized scan flip-flop); clock and high-fanout nets are
+  now kept.
+- The ECO routes only the nets without wires (commit 8453d24, run 18).
+  In runs 12 and 15 its sessions also moved 315 and 278 nets on unchanged
+  cells. Run 16 found the cause: a fresh router session holds the kept
+  clock wires to the clock tree's non-default rule (twice the layers'
+  spacing) and reports 509 markers on the untouched routed block, every
+  one on a net with that rule and none with the rules taken off; every
+  net moved on unchanged cells lay within 0.3 um of one. Sign-off holds
+  those nets to the LEF's spacing, and the whole-die deck finds no
+  spacing marker. The ECO now takes the rule off every net with wires
+  for each router call and puts it back after (tried beside the flow in
+  run 17). In run 18 the func session gave new wires to 208 nets, all
+  on the 102 cells that the repair changed, and the shift session to
+  none; the ECO took 21 minutes in place of 65, and the block passed the
+  whole sign-off and every own check.
 - The flow's KLayout deck over the whole die (run 13, on the GDS of run
   09 and of run 12, 54 windows with a 2 um halo): no marker of a rule
   outside the 17 that sign-off lists as broken by stock blocks, and none
@@ -131,29 +139,15 @@ Closed:
   PASS and 13 of 13 own checks, with the figures of run 14.
 
 Open:
-- The ECO compares masters by all their LEF shapes, and the kit's LEF
-  draws the threshold implant as obstructions, so a flavour exchange
-  counts as a change and its cell's nets are routed again (2 cells in run
-  12). Comparing only routing and cut layers would mend it; it was left
-  so that the committed flow rebuilds the signed-off layout.
-- The ECO moves the wires of nets that its repair did not change: 315
-  in the func session and 278 in the shift session of runs 12 and 15,
-  beside 208 and 12 changed nets. Run 16 found the cause: a fresh router
-  session holds the kept clock wires to the clock tree's non-default rule
-  (twice the layers' spacing), and reports 509 markers on the untouched
-  routed block, every one on a net with that rule, 416 of them against
-  the supply; every net moved on unchanged cells in the func session lies
-  within 0.3 um of one. With the rules taken off, the same session
-  reports none. Sign-off holds those nets to the LEF's spacing, and the
-  whole-die deck finds no spacing marker. Run 17 tried the mend beside
-  the flow (`make eco-ndr-trial`: the rules off the nets with wires for
-  each router call only, `eco.tcl` unchanged): the sessions routed the
-  208 and 2 changed nets and no other, in 29 minutes in place of 60, and
-  the block passed every sign-off check but `rebuilt`, and every own
-  check but `model-check` (both read the committed views; setup +11.8
-  ps, hold +6.9 ps). The mend is not in the flow, since it changes the
-  layout: it needs new views and another `make signoff` from an empty
-  build folder (about 3 hours).
+- `make signoff` from an empty build folder at 8453d24 (run 19) is
+  running; until it ends, the sixth pass is signed off on run 12's build
+  brought up to date (run 18), not from a clean checkout.
+- The repair leaves the nets of a cell that it exchanges for another
+  threshold flavour without wires, so they are routed again although the
+  flavours draw the same pins: 8 nets on 2 cells in run 18. The ECO's
+  master comparison now reads only routing and cut layers (8453d24), so
+  such a cell no longer counts as changed, but the nets lose their wires
+  inside the resizer, where this was not read.
 - The ECO repairs no slew on the nets that it keeps (clock and
   high-fanout nets); the 26 pins over the limit on the extraction of run
   12 lay on such a net, and the trim stage's flavour exchange of its
@@ -169,8 +163,7 @@ a master exchange inside an incremental global route (run 09). The tree
 stage's database of run 15 differs from run 12's in 3 bytes, which were
 not read; the global route that reads it gave an equal database (run
 15). The flow's message FLW-0040 is used twice, by the drop estimate and
-by the delay-cell check. `wire_dump.tcl` repeats the ECO's walk over a
-net's wire shapes; sharing one file would change a stage input.
+by the delay-cell check.
 
 ## Repository
 
