@@ -16,9 +16,9 @@ Tone Mapper, section 8.1). Four instances stand in a row and hand the
 to M7, and the supplies are pins on the M9 straps of the block's mesh.
 
 Every measured figure below names the run that gave it, as listed in
-the run table. Run 14 is the last whole sign-off run, on the layout of
-run 12 (the fifth pass, with the ECO on the routed block), and the
-committed views are run 12's.
+the run table. Run 18 is the last whole sign-off run, on the sixth pass
+(the fifth with the ECO routing only the nets without wires), and the
+committed views are that build's.
 
 2. Views
 ========
@@ -105,9 +105,9 @@ The path from the ``pt_out`` register of one instance to the ``pt_in``
 register of the next must fit in 816.7 ps, the period less the setup
 uncertainty, and each instance takes 408 ps of it (section 5). The
 ``clk`` pins of neighbouring instances may be skewed by at most 50 ps
-either way. On the views of run 12, four instances in a row met hold at
-FF up to 69.0 ps of skew (19.0 ps of hold slack at 50 ps, run 14), and the
-allowance keeps 10 ps for each of the two models in a path
+either way. On the views of the sixth pass, four instances in a row met
+hold at FF up to 69.1 ps of skew (19.1 ps of hold slack at 50 ps, run
+18), and the allowance keeps 10 ps for each of the two models in a path
 (``make abutment-check``).
 
 3.3 Supply pins
@@ -125,7 +125,7 @@ the grid is given in section 8.3 of the specification.
 
 The block's own share of the static drop, from its M9 pins to the cells
 at SS in ``func``, was 0.73% on VDD (4.6 mV) and 0.82% on VSS (5.2 mV) in
-run 14, against the specification's 2% per rail. The chip's grid must
+run 18, against the specification's 2% per rail. The chip's grid must
 keep its own drop to the M9 straps within the rest of its budget.
 
 4. Clocks and resets
@@ -141,17 +141,17 @@ for hold and 67 ps for setup between the clocks. In ``shift`` both pins
 carry the 200 MHz shift clock.
 
 The block's own trees reached its registers with the insertion delays
-(latest register) and skews below at SS in run 14 (``make clock-check``).
+(latest register) and skews below at SS in run 18 (``make clock-check``).
 The Liberty models include them. The mean insertion of the ``axil_clk``
-registers lay 4.6 ps after that of the ``clk`` registers at SS, and 2.7 ps
-and 7.4 ps before it at TT and FF, within the 12 ps of the
+registers lay 5.5 ps after that of the ``clk`` registers at SS, and 2.0 ps
+and 6.9 ps before it at TT and FF, within the 12 ps of the
 specification's budget; the crossings' timing includes it.
 
 ============  =================  ==========  =======  ======
 Clock         Insertion delay    Limit       Skew     Limit
 ============  =================  ==========  =======  ======
-``clk``       271.7 ps           350 ps      45.3 ps  80 ps
-``axil_clk``  267.2 ps           420 ps      10.6 ps  80 ps
+``clk``       271.5 ps           350 ps      45.0 ps  80 ps
+``axil_clk``  267.7 ps           420 ps      10.6 ps  80 ps
 ============  =================  ==========  =======  ======
 
 Both resets are active low and synchronous, and both pins are sampled on
@@ -189,9 +189,9 @@ Ports                                     Clock         func (ps)    shift (ps) 
 ========================================  ============  ===========  ============  ===========
 
 ``rst_n`` is sampled on ``axil_clk``, so its path inside the block takes
-the uncertainty between the clocks. In run 14 every port budget was met
+the uncertainty between the clocks. In run 18 every port budget was met
 at SS, TT and FF in both modes. The smallest hold slack of the block,
-6.1 ps at FF, lies on a path from a register to a curve SRAM's address,
+6.9 ps at FF, lies on a path from a register to a curve SRAM's address,
 whose timing rests on the macro's typical view; the ``pt_in`` inputs,
 at 2.9 ps in run 09, gained hold buffers in the ECO and are no longer the
 worst. Flat timing at the top may read hold inside a block 4 to 6 ps
@@ -209,8 +209,8 @@ it. Shift runs at 200 MHz on both clock pins, with 1.0 ns outside on
 each scan port. In ``func``, ``scan_en`` must be held at 0.
 
 The table lists the chains of the routed netlist of run 09, as the scan
-flush (``make scan-flush``) traced them; the ECO of run 12 added no
-flip-flop, and the scan flush of run 14 passed on the same 16 chains and
+flush (``make scan-flush``) traced them; the ECO adds no flip-flop, and
+the scan flush of run 18 passed on the same 16 chains and
 8,379 flip-flops. The scan flip-flops have only an
 inverted output, so a chain inverts when it holds an odd number of them.
 
@@ -237,16 +237,16 @@ blocks too. Sign-off itself runs the deck on a sample of windows (50 of
 The kit gives only typical views of the four SRAM macros. The timing at
 SS and FF of every path into or out of a macro rests on those views,
 with a derate of 10%, and is an estimate. So are the power of 50.6 mW at
-SS on the workload (run 14) and the static drop, which counts each macro
+SS on the workload (run 18) and the static drop, which counts each macro
 at 3 mW.
 
 7.2 Not checked
 ---------------
 
-The following was not checked in run 14:
+The following was not checked in run 18:
 
 * LVS at transistor level. Sign-off traces the metal to the pins only.
 * The 30 ps between the clock pins and the skew between neighbouring
   instances, which the block's sign-off takes as given.
 * Hold at the top with flat timing. The block's smallest hold slack is
-  6.1 ps at FF, into a curve SRAM's address (section 5).
+  6.9 ps at FF, into a curve SRAM's address (section 5).

@@ -687,7 +687,7 @@ M9 straps. It read this grid at 1.15% on VDD and 1.13% on VSS at 50.1 mW
 the grid holds 2% up to about 100 mW, and at 80 mW it reads 1.5%.
 Sign-off read the routed grid at 0.73% on VDD and 0.82% on VSS at
 50.2 mW (run 07), and at the same figures at 50.6 mW on the fourth pass
-(run 09) and on the fifth (run 14).
+(run 09), on the fifth (run 14) and on the sixth (run 18).
 
 8.4 Clock trees
 ---------------
@@ -718,7 +718,8 @@ and FF smallest. One exchange moves the difference by about 3 ps at SS and
 1 ps at FF. On the fourth pass the trim on the extraction set 2 of the 9
 buffers slow, and the difference read +5.5 ps at SS, -2.0 ps at TT and
 -6.9 ps at FF (run 09); on the fifth, after the ECO, again 2 of 9, and
-+4.6 ps, -2.7 ps and -7.4 ps (run 14).
++4.6 ps, -2.7 ps and -7.4 ps (run 14); on the sixth, again 2 of 9, and
++5.5 ps, -2.0 ps and -6.9 ps (run 18).
 
 The hold uncertainty between the clocks is the ordinary 8 ps with the
 30 ps at the pins and an allowance for the trees' difference added, and
