@@ -225,8 +225,9 @@ Chains               Clock      Length   Inverting
 7. Estimates and open points
 ============================
 
-The flow's KLayout deck ran over every part of the die of run 12, in 54
-windows with a 2 um halo (``make klayout-drc``, run 13), and found no
+The flow's KLayout deck ran over every part of the die of the sixth
+pass, in 54 windows with a 2 um halo (``make klayout-drc``, run 18), and
+found no
 marker of a rule outside those that sign-off lists as broken by stock
 blocks too. Sign-off itself runs the deck on a sample of windows (50 of
 247 in each run).

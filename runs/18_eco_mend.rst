@@ -121,6 +121,31 @@ and 8,379 flip-flops; model check worst -0.8 ps (AXI4-Lite, SS);
 abutment met at 50 ps of skew, hold at FF +19.1 ps, met up to 69.1 ps of
 skew. Every fault target failed its check, as it must.
 
+The flow's deck over the whole die
+----------------------------------
+
+``make klayout-drc DRC_JOBS=4`` (commit 62b0819, scripts as in run 13) on
+this build's GDS, with the ``violations.txt`` of the sign-off run above
+(same GDS), four windows at a time beside run 19, in 81 minutes::
+
+   drc_windows: 54 windows, 3936 markers in their cores, 129559 in halos (counted by the neighbour), 256 inside cells
+     in the die (core of a window):
+       M1.S.2                        530  stock blocks break it too (sign-off's list)
+       M1.S.4-5                        3  stock blocks break it too (sign-off's list)
+       M1.S.6                        503  stock blocks break it too (sign-off's list)
+       M4.S.3                         74  stock blocks break it too (sign-off's list)
+       M4.S.4                         36  stock blocks break it too (sign-off's list)
+       M4.S.5                        930  stock blocks break it too (sign-off's list)
+       M5.S.5                         40  stock blocks break it too (sign-off's list)
+       V1.S.4                       1820  stock blocks break it too (sign-off's list)
+     inside cells (each copy of the cell):
+       (the same ten rules and counts as on run 12's GDS)
+   PASS: no marker of a rule outside sign-off's list of 17 stock rules
+
+Against run 12's GDS (run 13: 3,975 markers in the cores; M4.S.5 946,
+V1.S.4 1,828, M5.S.5 50), the sixth pass has fewer markers of the
+routing rules that stock blocks break, and none of any other rule.
+
 Outcome
 -------
 

@@ -64,7 +64,7 @@ runs, on the same build.
 | Four instances abutted | pins on their twins, pass-through met | met up to 69.1 ps of skew at FF; 50 ps allowed | `make abutment-check`, run 18 |
 | Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | sign-off, run 18 |
 | DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean (50 of 247 windows) | sign-off, run 18 |
-| DRC (the flow's deck over the whole die) | no rule that stock blocks keep | clean on the fifth pass (54 windows with a 2 um halo); sixth pass running | `make klayout-drc`, run 13 |
+| DRC (the flow's deck over the whole die) | no rule that stock blocks keep | clean (54 windows with a 2 um halo) | `make klayout-drc`, run 18 |
 | LVS (metal traced to pins) | no open or short | clean | sign-off, run 18 |
 | Line and branch coverage | >= 90% | 100% lines, 99.4% branches | sign-off, run 18 |
 | Mutants caught | >= 85% (70% in control) | 100%, 100% | sign-off, run 18 |
@@ -129,7 +129,8 @@ Closed:
   none; the ECO took 21 minutes in place of 65, and the block passed the
   whole sign-off and every own check.
 - The flow's KLayout deck over the whole die (run 13, on the GDS of run
-  09 and of run 12, 54 windows with a 2 um halo): no marker of a rule
+  09 and of run 12, and run 18 on the sixth pass's, 54 windows with a 2
+  um halo): no marker of a rule
   outside the 17 that sign-off lists as broken by stock blocks, and none
   of the grid's rules of run 04.
 - Own checks, each seen to fail on a bad input: four-state reset, scan
