@@ -16,9 +16,9 @@ Tone Mapper, section 8.1). Four instances stand in a row and hand the
 to M7, and the supplies are pins on the M9 straps of the block's mesh.
 
 Every measured figure below names the run that gave it, as listed in
-the run table. Run 18 is the last whole sign-off run, on the sixth pass
-(the fifth with the ECO routing only the nets without wires), and the
-committed views are that build's.
+the run table. Runs 18 and 19 signed off the sixth pass (the fifth with
+the ECO routing only the nets without wires), run 19 from an empty build
+folder with the same figures, and the committed views are that pass's.
 
 2. Views
 ========

@@ -24,63 +24,65 @@ top level.
 
 ## Status
 
-**Signed off on the sixth pass; its `make signoff` from an empty build
-folder is run 19.** The sixth pass (commit 8453d24) changes only the
-ECO on the routed block: its router sessions now route the nets left
-without wires and no other, since the clock tree's non-default rules are
-taken off the nets that keep their wires for each router call (runs 16
-to 18). The whole `signoff run` on that build, with the locked limits
-compared, gave SIGNOFF PASS of `cortona_hdrc` in `func` and `shift` at
-SS, TT and FF (30 checks passed), and every own check of the routed
-block passed (13 of 13; run 18). The fifth pass was signed off by `make
-signoff` from an empty build folder (run 15: SIGNOFF PASS, 13 of 13 own
-checks, 3 h 24 min) and released with `signoff run --release` (**release
+**Signed off on the sixth pass.** `make signoff`, run as one command in a
+fresh clone of 8453d24 whose build folder was empty, beside the locked
+limits, rebuilt the sixth pass from synthesis and gave SIGNOFF PASS of
+`cortona_hdrc` in `func` and `shift` at SS, TT and FF, with every own
+check of the routed block passing (run 19: 29 checks passed with `lock`
+and `rebuilt`, 13 of 13 own checks, exit 0, 2 h 39 min). Every database
+equals that of run 18, where the sixth pass was first built and signed
+off. The sixth pass changes only the ECO on the routed block: its router
+sessions now route the nets left without wires and no other, since the
+clock tree's non-default rules are taken off the nets that keep their
+wires for each router call (runs 16 to 18). The fifth pass was signed
+off in run 15 and released with `signoff run --release` (**release
 1.1**, run 14); release 1.0 was the fourth pass (run 09).
 
 The RTL is frozen (specification, section 10.5), and the outline is
 122.418 x 183.600 um of core (section 8.1).
 
 The table below holds the targets against the measured results of the
-sixth pass. Sign-off figures come from the whole `signoff run` of run 18
-(commit 8453d24, without `--record`; `record` passed against run 14's
-`runs/signoff.csv`), the own checks' from the list that `make signoff`
-runs, on the same build.
+sixth pass. Sign-off figures come from the whole `signoff run` with
+`--record` inside `make signoff` of run 19 (commit 8453d24, from an empty
+build folder), the own checks' from the same command; run 18 (same
+commit, on run 12's build brought up to date) gave the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, slack >= 0 | +11.8 ps (`dq_clip[16]` to a composer register); shift +2,137 ps | sign-off, run 18 |
-| Hold at SS, TT and FF | slack >= 0 | +6.9 ps at FF (`curve_wr_addr[4]` to a curve SRAM's address, an estimate), both modes | sign-off, run 18 |
-| Slew at SS | Liberty's limit, 320 ps | 312.7 ps worst, 0 pins over | sign-off, run 18 |
-| Throughput | >= 1.0 pixel per cycle | 1.0000 | bench `workload`, run 18 |
-| Latency | <= 24 cycles | 18 | bench `workload`, run 18 |
-| Cells | about 50,000, at most 100,000 | 62,054 synthesized, 75,354 placed | sign-off `size`, `make layout-check`, run 18 |
-| Die | at most 23,533 um2, width / height 0.66 to 0.67 | 23,532 um2, 0.666 | sign-off, run 18 |
-| Utilization | 52 +/- 2% | 52.46% | `make layout-check`, run 18 |
-| SLVT share | <= 25% of cells | 9.80% | `make layout-check`, run 18 |
-| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 271.5 ps (latest register), 45.0 ps | `make clock-check`, run 18 |
-| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 267.7 ps, 10.6 ps | `make clock-check`, run 18 |
-| `axil_clk` less `clk` mean insertion | specification, section 8.4 (12 ps) | +5.5 ps SS, -2.0 ps TT, -6.9 ps FF | `make clock-check`, run 18 |
-| Liberty views against the block | every port arc within 10 ps | worst 0.8 ps over 8,064 arcs at SS, TT and FF | `make model-check`, run 18 |
-| Four instances abutted | pins on their twins, pass-through met | met up to 69.1 ps of skew at FF; 50 ps allowed | `make abutment-check`, run 18 |
-| Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | sign-off, run 18 |
-| DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean (50 of 247 windows) | sign-off, run 18 |
+| Core clock, setup at SS | 841.7 ps, slack >= 0 | +11.8 ps (`dq_clip[16]` to a composer register); shift +2,137 ps | sign-off, run 19 |
+| Hold at SS, TT and FF | slack >= 0 | +6.9 ps at FF (`curve_wr_addr[4]` to a curve SRAM's address, an estimate), both modes | sign-off, run 19 |
+| Slew at SS | Liberty's limit, 320 ps | 312.7 ps worst, 0 pins over | sign-off, run 19 |
+| Throughput | >= 1.0 pixel per cycle | 1.0000 | bench `workload`, run 19 |
+| Latency | <= 24 cycles | 18 | bench `workload`, run 19 |
+| Cells | about 50,000, at most 100,000 | 62,054 synthesized, 75,354 placed | sign-off `size`, `make layout-check`, run 19 |
+| Die | at most 23,533 um2, width / height 0.66 to 0.67 | 23,532 um2, 0.666 | sign-off, run 19 |
+| Utilization | 52 +/- 2% | 52.46% | `make layout-check`, run 19 |
+| SLVT share | <= 25% of cells | 9.80% | `make layout-check`, run 19 |
+| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 271.5 ps (latest register), 45.0 ps | `make clock-check`, run 19 |
+| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 267.7 ps, 10.6 ps | `make clock-check`, run 19 |
+| `axil_clk` less `clk` mean insertion | specification, section 8.4 (12 ps) | +5.5 ps SS, -2.0 ps TT, -6.9 ps FF | `make clock-check`, run 19 |
+| Liberty views against the block | every port arc within 10 ps | worst 0.8 ps over 8,064 arcs at SS, TT and FF | `make model-check`, run 19 |
+| Four instances abutted | pins on their twins, pass-through met | met up to 69.1 ps of skew at FF; 50 ps allowed | `make abutment-check`, run 19 |
+| Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | sign-off, run 19 |
+| DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean (50 of 247 windows) | sign-off, run 19 |
 | DRC (the flow's deck over the whole die) | no rule that stock blocks keep | clean (54 windows with a 2 um halo) | `make klayout-drc`, run 18 |
-| LVS (metal traced to pins) | no open or short | clean | sign-off, run 18 |
-| Line and branch coverage | >= 90% | 100% lines, 99.4% branches | sign-off, run 18 |
-| Mutants caught | >= 85% (70% in control) | 100%, 100% | sign-off, run 18 |
-| Power at SS, workload | -- | 50.6 mW (SRAMs estimated) | sign-off, run 18 |
+| LVS (metal traced to pins) | no open or short | clean | sign-off, run 19 |
+| Line and branch coverage | >= 90% | 100% lines, 99.4% branches | sign-off, run 19 |
+| Mutants caught | >= 85% (70% in control) | 100%, 100% | sign-off, run 19 |
+| Power at SS, workload | -- | 50.6 mW (SRAMs estimated) | sign-off, run 19 |
 
 Paths and power that touch the SRAMs are estimates, since their timing and
 power views are typical only. Scan flush passed on 16 chains and 8,379
-flip-flops (run 18).
+flip-flops (run 19).
 
 Closed:
 - Closure: setup, hold and slew met at SS, TT and FF in both modes, with
   the drop, DRC in sign-off's windows, LVS, the clock trees, equivalence,
   gate-level simulation and every other check of the command, and every
   own check of the routed block, in one `make signoff` (run 14, and run
-  15 from an empty build folder), and on the sixth pass in run 18. The
-  pending list is empty.
+  15 from an empty build folder), and on the sixth pass in run 19, from
+  an empty build folder with the locked limits compared. The pending list
+  is empty.
 - Specification, interface, design review (DR-1 to DR-13, R-1 to R-4),
   bit-exact model, full RTL at `PIECES` = 2, and a twelve-run testbench,
   whose `core_reset` run also meets curve writes with a core reset and
@@ -127,7 +129,8 @@ Closed:
   run 17). In run 18 the func session gave new wires to 208 nets, all
   on the 102 cells that the repair changed, and the shift session to
   none; the ECO took 21 minutes in place of 65, and the block passed the
-  whole sign-off and every own check.
+  whole sign-off and every own check (run 18, and run 19 from an empty
+  build folder).
 - The flow's KLayout deck over the whole die (run 13, on the GDS of run
   09 and of run 12, and run 18 on the sixth pass's, 54 windows with a 2
   um halo): no marker of a rule
@@ -136,13 +139,11 @@ Closed:
 - Own checks, each seen to fail on a bad input: four-state reset, scan
   flush, clock tree at SS, TT and FF, layout, floorplan and placement.
 - `make signoff` as one command from an empty build folder at a commit
-  that holds the fifth pass's views (run 15, commit 5aa1de4): SIGNOFF
-  PASS and 13 of 13 own checks, with the figures of run 14.
+  that holds the pass's views: the fifth pass (run 15, commit 5aa1de4)
+  and the sixth (run 19, commit 8453d24), each SIGNOFF PASS with 13 of 13
+  own checks.
 
 Open:
-- `make signoff` from an empty build folder at 8453d24 (run 19) is
-  running; until it ends, the sixth pass is signed off on run 12's build
-  brought up to date (run 18), not from a clean checkout.
 - The repair leaves the nets of a cell that it exchanges for another
   threshold flavour without wires, so they are routed again although the
   flavours draw the same pins: 8 nets on 2 cells in run 18. The ECO's
@@ -209,12 +210,12 @@ Stages are redone when the content of their inputs or settings changes.
 The flow runs at 8 threads (`THREADS` in `flow/config.mk`) and detailed
 routing at 12 (`DRT_THREADS`), and its results repeat exactly at those
 counts (the ECO's func database of run 11, routed at 8 threads, equals
-run 12's at 12, and run 15 rebuilt run 12's databases). On this machine
-`make signoff` from an empty build folder took 3 h 24 min (run 15): 163
-minutes of stage time to GDS, 50 of them in detailed routing and 65 in
-the ECO, then the views, 27 minutes of sign-off and 8 of own checks. Run 12 took
-192 minutes to GDS with more runs sharing the machine. `make klayout-drc` took 80 minutes at
-four windows at a time (run 13). CI (`.ci/run`, which calls `make test`)
-passed in 14.5 minutes on a clean clone of commit 2d7a4f9, with an empty
-HOME and a bare environment (`env -i`); later commits change the README
-only.
+run 12's at 12; run 15 rebuilt run 12's databases and run 19 run 18's).
+On this machine `make signoff` from an empty build folder took 2 h 39
+min (run 19): 120 minutes of stage time to GDS, 52 of them in detailed
+routing and 22 in the ECO, then 39 minutes for the views, sign-off and
+own checks. The fifth pass took 3 h 24 min (run 15), 65 minutes of it in
+the ECO. `make klayout-drc` took 81 minutes at four windows at a time
+(run 18). CI (`.ci/run`, which calls `make test`) passed in 14 minutes
+on a clean clone of commit 7e14383, with an empty HOME and a bare
+environment (`env -i`).
