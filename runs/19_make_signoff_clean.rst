@@ -82,6 +82,18 @@ flip-flops; model check worst -0.8 ps (AXI4-Lite, SS); abutment hold at
 FF +19.1 ps at 50 ps of skew, met up to 69.1 ps. Every fault target
 failed its check, as it must.
 
+Release
+-------
+
+``signoff run --release`` on the same build, in the same clone, with its
+own output folder, after ``make signoff`` had ended::
+
+   SIGNOFF PASS cortona_hdrc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the same figures, and ``record`` passed against the figures that
+``--record`` had just written. This is release 1.2, the sixth pass;
+release 1.1 was the fifth (run 14).
+
 Outcome
 -------
 

@@ -209,7 +209,7 @@ figure that the stage does not give.
      - ECO routes only the nets without wires
    * - 19
      - 8453d24
-     - ``make signoff`` from an empty build folder, sixth pass: GDS, views, whole sign-off run with the locked limits (SIGNOFF PASS, 29 passed), own checks 13 of 13; every database equal to run 18's; 2 h 39 min
+     - ``make signoff`` from an empty build folder, sixth pass: GDS, views, whole sign-off run with the locked limits (SIGNOFF PASS, 29 passed), own checks 13 of 13; every database equal to run 18's; 2 h 39 min; release 1.2 (``--release``, 30 passed)
      - +11.8 (sign-off)
      - 0
      - +6.9 at FF (sign-off)

@@ -34,9 +34,10 @@ equals that of run 18, where the sixth pass was first built and signed
 off. The sixth pass changes only the ECO on the routed block: its router
 sessions now route the nets left without wires and no other, since the
 clock tree's non-default rules are taken off the nets that keep their
-wires for each router call (runs 16 to 18). The fifth pass was signed
-off in run 15 and released with `signoff run --release` (**release
-1.1**, run 14); release 1.0 was the fourth pass (run 09).
+wires for each router call (runs 16 to 18). `signoff run --release` on
+run 19's build passed (**release 1.2**, 30 checks passed, run 19);
+release 1.1 was the fifth pass (run 14) and release 1.0 the fourth (run
+09).
 
 The RTL is frozen (specification, section 10.5), and the outline is
 122.418 x 183.600 um of core (section 8.1).
@@ -151,8 +152,8 @@ Open:
   such a cell no longer counts as changed, but the nets lose their wires
   inside the resizer, where this was not read.
 - The ECO repairs no slew on the nets that it keeps (clock and
-  high-fanout nets); the 26 pins over the limit on the extraction of run
-  12 lay on such a net, and the trim stage's flavour exchange of its
+  high-fanout nets); the 26 pins over the limit on the extraction of runs
+  12 and 18 lay on such a net, and the trim stage's flavour exchange of its
   driver cleared them.
 
 Noticed and left alone: nothing warns when a flow change makes the
@@ -162,9 +163,9 @@ case generator hangs when asked for every case at once (`python3
 model/make_cases.py` without arguments, in the `mismatch` scenario), so
 cases are made one by name. OpenROAD's resizer stops with EST-0104 after
 a master exchange inside an incremental global route (run 09). The tree
-stage's database of run 15 differs from run 12's in 3 bytes, which were
-not read; the global route that reads it gave an equal database (run
-15). The flow's message FLW-0040 is used twice, by the drop estimate and
+stage's database of run 15 differs from run 12's in 3 bytes, and the
+detailed placement's of run 19 from run 18's in 3 bytes, which were not
+read; the stage that reads each gave an equal database. The flow's message FLW-0040 is used twice, by the drop estimate and
 by the delay-cell check.
 
 ## Repository
