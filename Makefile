@@ -318,6 +318,24 @@ eco-wires:
 	  python3 $(SCRIPTS)/wire_diff.py $(WIRES_OUT)/5_4_eco_func.txt $(WIRES_OUT)/5_5_eco.txt; \
 	} | tee $(WIRES_OUT)/summary.txt
 
+# Which edits on the routed block cost a net its wires: threshold-flavour
+# exchanges outside and inside an incremental global route, and exchanges
+# taken back inside one (flow/scripts/unwire_probe.tcl). An analysis on the
+# database before the ECO, which saves nothing.
+PROBE_OUT   ?= build/unwire_probe
+PROBE_CELLS ?= 20
+
+.PHONY: unwire-probe
+unwire-probe:
+	rm -rf $(PROBE_OUT) && mkdir -p $(PROBE_OUT)
+	for way in plain incremental undone; do \
+	  PROBE_WAY=$$way PROBE_DB=$(OUT)/5_3_antenna.odb PROBE_SPEF=$(OUT)/5_3_antenna.spef \
+	  PROBE_CELLS=$(PROBE_CELLS) PROBE_FROM=L PROBE_TO=SL PROBE_REPORT=$(PROBE_OUT)/summary.txt \
+	    $(OPENROAD) $(SCRIPTS)/unwire_probe.tcl > $(PROBE_OUT)/$$way.log 2>&1 \
+	    || { tail -20 $(PROBE_OUT)/$$way.log; exit 1; }; \
+	done
+	cat $(PROBE_OUT)/summary.txt
+
 stream-out:
 	$(KLAYOUT) -r $(SCRIPTS)/stream.py -rd out=$(OUT)
 
