@@ -217,3 +217,13 @@ figure that the stage does not give.
      - 0 router, 0 deck markers
      - 11,791 (52.46%)
      - ``make signoff`` from an empty build folder, sixth pass
+   * - 21
+     - 8dacf72
+     - Probe on run 20's database before the ECO (``make unwire-probe``): 20 flavour exchanges cost their 40 nets the wires inside an incremental global route, also when taken back, and none outside; the cause of the 9 nets that the ECO's repair leaves without wires
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Why the ECO's repair leaves nets without wires

@@ -147,10 +147,16 @@ Closed:
 Open:
 - The repair leaves the nets of a cell that it exchanges for another
   threshold flavour without wires, so they are routed again although the
-  flavours draw the same pins: 8 nets on 2 cells in run 18. The ECO's
-  master comparison now reads only routing and cut layers (8453d24), so
-  such a cell no longer counts as changed, but the nets lose their wires
-  inside the resizer, where this was not read.
+  flavours draw the same pins: 8 of the 9 nets that `FLW-0024` counts as
+  "unwired by its undone trials" in runs 18 to 20. The cause (run 21,
+  `make unwire-probe`): the incremental global router, inside which the
+  resizer makes its moves on a routed block, destroys the wires of every
+  net of a cell whose master changes, also when the change is taken back
+  before the route ends; outside it no exchange costs a wire. The nets
+  are routed again within their kept guides and the block passes
+  sign-off, so the flow is unchanged; the message's wording is left as
+  it is, since a change to `eco.tcl` reruns the ECO and every stage
+  after it. The ninth net was not traced.
 - The ECO repairs no slew on the nets that it keeps (clock and
   high-fanout nets); the 26 pins over the limit on the extraction of runs
   12 and 18 lay on such a net, and the trim stage's flavour exchange of its
@@ -205,6 +211,7 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make klayout-drc-fault` | The same on one window with a 10 nm M2 wire drawn in; must fail on M2.W.1 |
 | `make router-markers` | Analysis: the markers that a fresh router session reports on `5_3_antenna.odb` with every wire kept, by layer and by the nets on each side; `MARKERS_NDR=clear` takes the nets' non-default rules off first. About 24 GB: never beside a detailed route |
 | `make eco-wires` | Analysis: the nets that each ECO session gave new wires, on a changed cell or moved by the router alone, and whether near a marker of `make router-markers` |
+| `make unwire-probe` | Analysis: how many nets lose their wires when 20 cells of `5_3_antenna.odb` are exchanged for their SLVT twins, outside an incremental global route, inside one, and taken back inside one |
 | `make picture`, `make picture-grid` | `runs/layout.png` and `runs/supply_grid.png` from the routed block |
 
 Stages are redone when the content of their inputs or settings changes.
@@ -219,4 +226,7 @@ own checks. The fifth pass took 3 h 24 min (run 15), 65 minutes of it in
 the ECO. `make klayout-drc` took 81 minutes at four windows at a time
 (run 18). CI (`.ci/run`, which calls `make test`) passed in 14 minutes
 on a clean clone of commit 7e14383, with an empty HOME and a bare
-environment (`env -i`).
+environment (`env -i`), and in 20 minutes on a clean clone of 269dc94
+on a new machine of the same kind, with run 20 beside it; there it
+installed pytest from Debian's package, since pip refused the system's
+Python.
