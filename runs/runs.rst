@@ -217,6 +217,16 @@ figure that the stage does not give.
      - 0 router, 0 deck markers
      - 11,791 (52.46%)
      - ``make signoff`` from an empty build folder, sixth pass
+   * - 20
+     - 269dc94
+     - ``make signoff`` from an empty build folder on a new machine, sixth pass: GDS, views (equal to the committed ones), whole sign-off run with the locked limits (SIGNOFF PASS, 29 passed, figures equal to run 19's), own checks 13 of 13; 5 h 2 min
+     - +11.8 (sign-off)
+     - 0
+     - +6.9 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 11,791 (52.46%)
+     - ``make signoff`` on a new machine
    * - 21
      - 8dacf72
      - Probe on run 20's database before the ECO (``make unwire-probe``): 20 flavour exchanges cost their 40 nets the wires inside an incremental global route, also when taken back, and none outside; the cause of the 9 nets that the ECO's repair leaves without wires
