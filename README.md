@@ -232,6 +232,6 @@ the ECO. `make klayout-drc` took 81 minutes at four windows at a time
 (run 18). CI (`.ci/run`, which calls `make test`) passed in 14 minutes
 on a clean clone of commit 7e14383, with an empty HOME and a bare
 environment (`env -i`), and in 20 minutes on a clean clone of 269dc94
-on a new machine of the same kind, with run 20 beside it; there it
-installed pytest from Debian's package, since pip refused the system's
-Python.
+on a new machine of the same kind, with run 20 beside it (26 minutes on
+eaa1781, beside run 20's ECO); there it installed pytest from Debian's
+package, since pip refused the system's Python.
