@@ -233,5 +233,6 @@ the ECO. `make klayout-drc` took 81 minutes at four windows at a time
 on a clean clone of commit 7e14383, with an empty HOME and a bare
 environment (`env -i`), and in 20 minutes on a clean clone of 269dc94
 on a new machine of the same kind, with run 20 beside it (26 minutes on
-eaa1781, beside run 20's ECO); there it installed pytest from Debian's
+eaa1781, beside run 20's ECO, and 25 minutes on 5643d7e with the
+machine otherwise idle, so this machine is slower, not loaded); there it installed pytest from Debian's
 package, since pip refused the system's Python.
