@@ -14,7 +14,9 @@ Each finding below is a failing case worked through the plan, with its
 severity, the fix now in the specification (or the reason for none), and
 the bench run or flow report that covers it. Bench runs are named by their
 ``+test`` argument. A second reading of the plan added the cases R-1 to
-R-3, and R-4 was found in the frozen RTL.
+R-3, and R-4 was found in the frozen RTL. The plan of ECO 1 was reviewed
+later against the requirements and the released specification and
+interface (section 3).
 
 2. Findings
 ===========
@@ -162,3 +164,72 @@ The table lists every finding.
      - ``core_reset``, whose run goes on with the case ``curve_reset``
        (the bank active before the reset stays whole, the other holds the
        old or the new word, at both selects)
+
+3. ECO 1, narrow-range output
+=============================
+
+ECO 1 adds a shadow register, OUTPUT_RANGE, whose NARROW bit clips each
+output sample to the narrow range, and makes the change on the routed
+block of release 1.2. The table lists the findings of the review of its
+plan. E-3 is a case that was tried and found not to be a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - NARROW goes from 0 to 1 with a commit for the next frame. The swap
+       loads the active registers at the end of cycle 14 of the frame's
+       last pair, while the last pixels are still in registers 15 to 18.
+       A clip that reads the active NARROW there clips them with the next
+       frame's setting, and a Y of 4095 in the last pixel leaves as 3760.
+     - high
+     - The active NARROW is read in cycle 14 or earlier and carried beside
+       the samples to the clip in a one-bit delay line, as the curve
+       select is.
+     - the bench case ``narrow`` (commit on the last pixel of a frame
+       holding a full-scale sample)
+   * - E-2
+     - The ``core_reset`` case expects SLVERR at 0x01C. The ``commit`` case
+       writes random data to every word and commits, so NARROW is set
+       whenever bit 0 is 1 and the stored full-range pixels no longer
+       match. The model test expects 0x01C to be refused.
+     - medium
+     - The affected cases and the model test are regenerated from the
+       patched model in the ECO's copy of the project, and the released
+       cases stay for the released block. The interface no longer names
+       0x01C among the unmapped words.
+     - the bench of the configuration ``cortona_hdrc_eco1``, with
+       ``commit``, ``core_reset`` and ``narrow`` regenerated from the
+       patched model
+   * - E-3
+     - ``signoff help project`` reads as if each configuration had to
+       include a locked limits file of its own name.
+     - not a fault
+     - None needed. The configuration ``cortona_hdrc_eco1`` includes the
+       block's locked limits, and no second limits file is locked.
+     - ``signoff run --only lock`` on ``cortona_hdrc_eco1``, which passed
+   * - E-4
+     - The scan chains are built on one clock root each. The new shadow
+       flip-flop on ``clk`` lies among the AXI4-Lite slave's registers,
+       whose nearest chain is on ``axil_clk``, and stitched into that
+       chain it fails the scan flush check.
+     - medium
+     - Each new flip-flop is stitched into the nearest chain of its own
+       clock root.
+     - ``make scan-flush`` on the ECO's routed block
+   * - E-5
+     - The released configuration's ``[[rebuilt]]`` names
+       ``views/cortona_hdrc_*.lib``. ECO views named
+       ``views/cortona_hdrc_eco1_ss.lib`` would match it, and as the
+       released build has no such file, ``rebuilt`` would fail for
+       ``cortona_hdrc``.
+     - low
+     - The ECO's views are committed in ``views/eco1/``.
+     - the released configuration's whole run in the same ``make
+       signoff``

@@ -167,6 +167,7 @@ Address       Name               Access  Reset       Field
 0x010         LUMA_SHIFT         RW      0           Unsigned 4-bit
 0x014         CB_SHIFT           RW      0           Unsigned 4-bit
 0x018         CR_SHIFT           RW      0           Unsigned 4-bit
+0x01C         OUTPUT_RANGE       RW      0           [0] NARROW, section 2.6
 0x020 + 4i    LUMA_PIVOT[i]      RW      0           Unsigned 10-bit, i < PIECES - 1
 0x040 + 4i    CB_PIVOT[i]        RW      0           Unsigned 10-bit, i < PIECES - 1
 0x060 + 4i    CR_PIVOT[i]        RW      0           Unsigned 10-bit, i < PIECES - 1
@@ -183,10 +184,14 @@ Address       Name               Access  Reset       Field
 
 Channel c is 0 for Y, 1 for Cb and 2 for Cr. Pieces p run from 0 to
 PIECES - 1, and the entries a of the curve window from 0 to 255. The
-block is built with PIECES = 2, so the map holds 60 shadow registers, and
-words such as 0x01C, 0x024, 0x10C, 0x240 and 0xC00 are unmapped. The
-meaning of each coefficient is given in the specification (Cortona-HDRC
-HDR Composer and Tone Mapper, section 5).
+block is built with PIECES = 2, so the map holds 61 shadow registers, and
+words such as 0x024, 0x10C, 0x240 and 0xC00 are unmapped. The meaning of
+each coefficient is given in the specification (Cortona-HDRC HDR
+Composer and Tone Mapper, section 5).
+
+OUTPUT_RANGE exists from ECO 1 on. The block of release 1.2 holds the
+other 60 shadow registers and answers an access to 0x01C with SLVERR,
+as for any unmapped word.
 
 2.2 Access
 ----------
@@ -255,6 +260,26 @@ read from it. The banks keep their contents through both resets, so a
 bank may be committed again without rewriting it, unless a core reset
 refused a curve write. A core reset returns the select to bank 0.
 
+2.6 Output range
+----------------
+
+The 12-bit output samples are formed as the specification gives
+(Cortona-HDRC HDR Composer and Tone Mapper, section 5.7). With the
+active NARROW at 0 they leave as formed, over the full range 0 to 4095.
+With the active NARROW at 1, each sample is then clipped to the narrow
+range, whose bounds are listed below.
+
+======  ===========  ============
+Sample  Lowest code  Highest code
+======  ===========  ============
+Y       256          3760
+Cb, Cr  256          3840
+======  ===========  ============
+
+OUTPUT_RANGE is a shadow register (section 2.4). Its writes follow the
+access rules of section 2.2, and NARROW reaches the pixels only through
+a commit with COEF set.
+
 3. Ordering and collisions
 ==========================
 
@@ -264,7 +289,7 @@ refused a curve write. A core reset returns the select to bank 0.
 A commit is pending from the write that sets COMMIT to its sample, and
 sampled from then to the swap (Cortona-HDRC HDR Composer and Tone Mapper,
 section 4.3). The outcome of each write during a commit is given in the
-table below.
+table below, where OUTPUT_RANGE is one of the shadow registers.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +346,11 @@ A commit whose write response has been received before the first base
 pixel of a frame is presented takes effect at that frame. A commit written
 later takes effect at that frame or at the next, and the order is free.
 Every frame is processed with one set of active registers and one curve
-bank, and a commit never takes effect in the middle of a frame.
+bank, and a commit never takes effect in the middle of a frame. A write
+of OUTPUT_RANGE therefore changes the range from the frame at which its
+commit takes effect, and every pixel of a frame is clipped with that
+frame's active NARROW, including the pixels still in the pipeline when
+the next frame's swap takes place.
 
 With a commit pending, ``s_bl_tready`` is low before the frame's first
 base pixel until the swap. The swap takes place once the last base pixel

@@ -10,8 +10,9 @@ Each router session of the ECO (runs 11, 12 and 15) reports some 450 to
 690 markers after its first iteration, on a database that the session
 before had left clean, and clears them by moving the wires of nets that
 the repair did not change. This run reads where those markers lie and
-which nets are moved. Both targets are analyses of commit c905e8c; they
-read the build of run 12, whose databases equal run 15's, and save
+which nets are moved. Both targets ran at commit c905e8c (``make
+router-markers`` came in at cc7c26b and ``make eco-wires`` at c905e8c).
+They read the build of run 12, whose databases equal run 15's, and save
 nothing back to the flow.
 
 Markers on the untouched database
@@ -92,10 +93,15 @@ wires (0 in the second run).
 That mend changes the layout, and so the views and the signed-off pass;
 it was not made here.
 
-The two readers were then made to share the report reader (commit after
-c905e8c), and both summaries read again from the same files gave the
-same lines. Both scripts fail on input that they cannot read: ``router_markers.py``
+The two readers were then made to share the report reader (d5839b4),
+and both summaries read again from the same files gave the same lines.
+Both scripts fail on input that they cannot read: ``router_markers.py``
 exited 1 on a report with one bounding box made unreadable, and on a
 missing report; ``wire_diff.py`` exited 1 on a dump with a line that does
 not parse. ``router-markers`` with ``MARKERS_NDR=bogus`` stopped with
 FLW-0070.
+
+Both targets and the four scripts that only they ran
+(``router_markers.tcl``, ``router_markers.py``, ``wire_dump.tcl`` and
+``wire_diff.py``) were removed from the flow afterwards. No stage, check
+or view read them.

@@ -92,5 +92,8 @@ not in the flow: taking it in changes the layout, so the views must be
 written from the new build and committed, and ``make signoff`` run again
 from an empty build folder (about 3 hours with the faster ECO).
 
-The trial's targets and ``eco_ndr_trial.tcl`` were removed at 8453d24,
-which takes the mend into ``eco.tcl`` (run 18).
+The trial ran at ad935a1 and its carry to sign-off at 2a3464c. The
+trial's targets and ``eco_ndr_trial.tcl`` were removed at 8453d24, which
+takes the mend into ``eco.tcl`` (run 18). ``make eco-wires``, which
+counted the nets above with its scripts as they stood from d5839b4 to
+2a3464c, was removed from the flow afterwards as well.

@@ -40,6 +40,11 @@ wires::
 - ``undone``: each exchange taken back before ``-end_incremental``. The
   nets lose their wires all the same.
 
+The probe ran at commit 8dacf72. ``make unwire-probe`` and
+``unwire_probe.tcl`` were removed from the flow afterwards, since no
+stage reads them. ``wire_shapes.tcl``, which the probe shared with the
+ECO, stays.
+
 Cause
 -----
 
