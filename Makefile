@@ -34,7 +34,7 @@ all: gds
 # stamp is newer than its output.
 define stage
 $(STAMPS)/$(1): $(3) FORCE
-	@mkdir -p $(STAMPS) $(LOGS) $(OUT)/reports
+	@mkdir -p $(STAMPS) $(LOGS) $(dir $(2))reports
 	@python3 $(SCRIPTS)/stamp.py $$@ --files $(3) --vars $(4)
 
 $(2): $(STAMPS)/$(1)
@@ -232,7 +232,6 @@ picture-grid:
 	QT_QPA_PLATFORM=offscreen PICTURE=$(PICTURE_GRID) PICTURE_DB=$(PICTURE_DB) PICTURE_HEIGHT=$(PICTURE_HEIGHT) \
 	  $(OPENROAD) $(SCRIPTS)/picture_grid.tcl
 
-# Any OpenROAD script under the flow's settings, for inspection
 # Own static drop estimate of the grid settings on a placed database
 IR_DB     ?= $(OUT)/3_6_detail_place.odb
 IR_OUT    ?= build/ir_estimate
@@ -280,65 +279,10 @@ klayout-drc-fault:
 	@grep "^FAIL M2.W.1" $(DRC_FAULT_OUT)/summary.txt
 	@echo "the whole-die check failed the narrow M2 wire, as it must"
 
-# Markers that a fresh router session sees on a routed database, by layer,
-# type and the objects on each side: an analysis, which saves nothing back
-# to the flow. MARKERS_NDR = clear takes the nets' non-default rules off
-# first. The router needs about 24 GB here: never run it beside another
-# detailed route.
-MARKERS_DB   ?= $(OUT)/5_3_antenna.odb
-MARKERS_OUT  ?= build/router_markers
-MARKERS_NDR  ?= keep
-MARKERS_ITER ?= 1
-
-.PHONY: router-markers
-router-markers:
-	rm -rf $(MARKERS_OUT) && mkdir -p $(MARKERS_OUT)
-	MARKERS_DB=$(MARKERS_DB) MARKERS_OUT=$(MARKERS_OUT) MARKERS_NDR=$(MARKERS_NDR) MARKERS_ITER=$(MARKERS_ITER) \
-	  $(OPENROAD) $(SCRIPTS)/router_markers.tcl > $(MARKERS_OUT)/router.log 2>&1 \
-	  || { tail -20 $(MARKERS_OUT)/router.log; exit 1; }
-	python3 $(SCRIPTS)/router_markers.py $(MARKERS_OUT)/markers.rpt $(MARKERS_OUT)/nets.txt \
-	  | tee $(MARKERS_OUT)/summary.txt
-
-# Which nets each ECO session gave new wires: on a changed cell, or moved by
-# the router alone, and then whether near a marker of router-markers (run
-# first on the database before the ECO). An analysis, which saves nothing.
-WIRES_OUT ?= build/eco_wires
-
-.PHONY: eco-wires
-eco-wires:
-	rm -rf $(WIRES_OUT) && mkdir -p $(WIRES_OUT)
-	for db in 5_3_antenna 5_4_eco_func 5_5_eco; do \
-	  WIRE_DUMP_DB=$(OUT)/$$db.odb WIRE_DUMP=$(WIRES_OUT)/$$db.txt $(OPENROAD) $(SCRIPTS)/wire_dump.tcl \
-	    > $(WIRES_OUT)/$$db.log 2>&1 || { tail -20 $(WIRES_OUT)/$$db.log; exit 1; }; \
-	done
-	{ echo "func session (5_3_antenna to 5_4_eco_func), markers of $(MARKERS_OUT)" && \
-	  python3 $(SCRIPTS)/wire_diff.py $(WIRES_OUT)/5_3_antenna.txt $(WIRES_OUT)/5_4_eco_func.txt \
-	    --markers $(MARKERS_OUT)/markers.rpt --radius 0.3 && \
-	  echo "shift session (5_4_eco_func to 5_5_eco)" && \
-	  python3 $(SCRIPTS)/wire_diff.py $(WIRES_OUT)/5_4_eco_func.txt $(WIRES_OUT)/5_5_eco.txt; \
-	} | tee $(WIRES_OUT)/summary.txt
-
-# Which edits on the routed block cost a net its wires: threshold-flavour
-# exchanges outside and inside an incremental global route, and exchanges
-# taken back inside one (flow/scripts/unwire_probe.tcl). An analysis on the
-# database before the ECO, which saves nothing.
-PROBE_OUT   ?= build/unwire_probe
-PROBE_CELLS ?= 20
-
-.PHONY: unwire-probe
-unwire-probe:
-	rm -rf $(PROBE_OUT) && mkdir -p $(PROBE_OUT)
-	for way in plain incremental undone; do \
-	  PROBE_WAY=$$way PROBE_DB=$(OUT)/5_3_antenna.odb PROBE_SPEF=$(OUT)/5_3_antenna.spef \
-	  PROBE_CELLS=$(PROBE_CELLS) PROBE_FROM=L PROBE_TO=SL PROBE_REPORT=$(PROBE_OUT)/summary.txt \
-	    $(OPENROAD) $(SCRIPTS)/unwire_probe.tcl > $(PROBE_OUT)/$$way.log 2>&1 \
-	    || { tail -20 $(PROBE_OUT)/$$way.log; exit 1; }; \
-	done
-	cat $(PROBE_OUT)/summary.txt
-
 stream-out:
 	$(KLAYOUT) -r $(SCRIPTS)/stream.py -rd out=$(OUT)
 
+# Any OpenROAD script under the flow's settings, for inspection
 run-script:
 	$(OPENROAD) $(SCRIPT)
 
@@ -348,3 +292,4 @@ clean-flow:
 FORCE:
 include tests/checks.mk
 include tests/views.mk
+include eco/eco1/eco1.mk

@@ -524,7 +524,7 @@ Cycle  Active registers read
 8      Y DQ_CLIP, Cb and Cr DQ_SHIFT
 10     CB_SHIFT, CR_SHIFT, curve select
 12     Cb and Cr DQ_CLIP
-14     CHROMA_GAIN
+14     CHROMA_GAIN, and OUTPUT_RANGE from ECO 1 on (section 11.2)
 =====  =====================================================================
 
 The last read is in cycle 14, so the swap takes place at the earliest at
@@ -914,3 +914,61 @@ for an RTL change, since the clock insertion delay that the first pass
 missed was mended in the flow. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and the outline of
 section 8.1 stays fixed.
+
+11. ECO 1, narrow-range output
+==============================
+
+11.1 Change
+-----------
+
+The panel's timing controller takes narrow-range video, so the block can
+clip its 12-bit output to the narrow range of ITU-R BT.2100 (Table 9,
+12-bit narrow range). The change is a functional ECO on the routed block
+of release 1.2. The released RTL, bench, cases and flow stay as they are
+and keep building and signing off the released block.
+
+The register OUTPUT_RANGE at 0x01C holds the bit NARROW (Cortona-HDRC
+Interface, section 2.6). It is a shadow register with an active copy
+that loads at a swap with COMMIT.COEF set, and a core reset clears both
+copies. With the active NARROW at 1, each 12-bit sample of section 5.7
+is clipped to the bounds below. With NARROW at 0 the output is equal to
+that of release 1.2.
+
+======  ===========  ============
+Sample  Lowest code  Highest code
+======  ===========  ============
+Y       256          3760
+Cb, Cr  256          3840
+======  ===========  ============
+
+Latency, throughput, ports, pins, the outline, the SRAMs, the clock
+structure and the modes are unchanged, and every limit of the block
+applies as before.
+
+11.2 Pipeline
+-------------
+
+A swap can load the active registers while the last pixels of the old
+frame are still in registers 15 to 18, since the drain is set by the last
+active read, CHROMA_GAIN in cycle 14 (section 6.2). The active NARROW is
+therefore read in cycle 14 beside CHROMA_GAIN and carried in a one-bit
+delay line (registers 15 to 17) to the clips, so every pixel of a frame
+is clipped with that frame's setting. The table gives the registers that
+change.
+
+=====  ===================================  =====================================
+Reg.   Luma                                 Cb and Cr
+=====  ===================================  =====================================
+15     NARROW delay                         Chroma gain stage 1, NARROW delay
+16     V + i, 12-bit format                 Chroma gain stage 2, NARROW delay
+17     Narrow-range clip (was a delay)      q, NARROW delay
+18     Delay                                12-bit format and narrow-range clip
+=====  ===================================  =====================================
+
+The luma clip takes the first of the two spare luma registers, so it adds
+no gate to the format path of register 16. The chroma clip follows the
+clamp of register 18 in the same cycle. OUTPUT_RANGE is held in two
+flip-flops outside the coefficient bank and its clock gates, so the bank
+layout of section 9.2 and its 14 active groups are unchanged. The ECO
+adds five flip-flops, all on ``clk``: the shadow and active NARROW and
+the three delay registers.

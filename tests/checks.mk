@@ -5,7 +5,8 @@
 
 SIGNOFF_CONFIG := signoff/cortona_hdrc.toml
 CI_PLACED      := $(OUT)/3_3_scan_stitch.odb
-CI_CHECKS      := model-test bench-check reset-check place-check early-check floorplan-check
+CI_CHECKS      := model-test bench-check reset-check place-check early-check floorplan-check \
+                  eco1-model-test eco1-bench-check eco1-early-check
 
 .PHONY: test signoff $(CI_CHECKS) scan-flush layout-check
 
@@ -140,7 +141,7 @@ test:
 	tests/run_checks.sh $(CI_CHECKS)
 
 # The whole block from a clean checkout, the command, then the own checks,
-# which run whatever the command's verdict
+# which run whatever the command's verdict, and the same for ECO 1
 OWN_LAYOUT_CHECKS := clock-check clock-check-fault clock-check-balance-fault scan-flush scan-flush-fault layout-check \
                      layout-check-fault reset-check model-check model-check-fault abutment-check \
                      abutment-check-fault-pin abutment-check-fault-skew
@@ -148,4 +149,5 @@ OWN_LAYOUT_CHECKS := clock-check clock-check-fault clock-check-balance-fault sca
 signoff: $(OUT)/6_final.gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D out=$(OUT) --record; verdict=$$?; \
 	tests/run_checks.sh $(OWN_LAYOUT_CHECKS); checks=$$?; \
-	exit $$(( verdict || checks ))
+	$(MAKE) --no-print-directory eco1-signoff; eco=$$?; \
+	exit $$(( verdict || checks || eco ))

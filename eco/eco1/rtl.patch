@@ -1,0 +1,218 @@
+diff -ruN a/rtl/cortona_hdrc.sv b/rtl/cortona_hdrc.sv
+--- a/rtl/cortona_hdrc.sv
++++ b/rtl/cortona_hdrc.sv
+@@ -149,6 +149,7 @@
+   logic [3*4-1:0]           dq_shift;
+   logic [15:0]              chroma_gain;
+   logic                     curve_select, curve_wr_valid;
++  logic                     output_narrow;
+   logic [7:0]               curve_wr_addr;
+   logic [31:0]              curve_wr_data;
+ 
+@@ -190,6 +191,7 @@
+     .dq_shift       (dq_shift),
+     .chroma_gain    (chroma_gain),
+     .curve_select   (curve_select),
++    .output_narrow  (output_narrow),
+     .curve_wr_valid (curve_wr_valid),
+     .curve_wr_addr  (curve_wr_addr),
+     .curve_wr_data  (curve_wr_data)
+@@ -361,6 +363,7 @@
+     .curve_wr_addr  (curve_wr_addr),
+     .curve_wr_data  (curve_wr_data),
+     .chroma_gain    (chroma_gain),
++    .output_narrow  (output_narrow),
+     .pixel          (tone_pixel)
+   );
+ 
+diff -ruN a/rtl/cortona_register_file.sv b/rtl/cortona_register_file.sv
+--- a/rtl/cortona_register_file.sv
++++ b/rtl/cortona_register_file.sv
+@@ -40,6 +40,7 @@
+   output logic [3*4-1:0]           dq_shift,
+   output logic [15:0]              chroma_gain,
+   output logic                     curve_select,
++  output logic                     output_narrow,
+   output logic                     curve_wr_valid,
+   output logic [7:0]               curve_wr_addr,
+   output logic [31:0]              curve_wr_data
+@@ -52,6 +53,7 @@
+   localparam logic [9:0]  WORD_ID     = 10'h000;
+   localparam logic [9:0]  WORD_STATUS = 10'h001;
+   localparam logic [9:0]  WORD_COMMIT = 10'h002;
++  localparam logic [9:0]  WORD_RANGE  = 10'h007;
+ 
+   localparam int FIELDS = 15;
+   localparam int SLOTS  = 22 * PIECES + 16;
+@@ -200,10 +202,12 @@
+   logic              status_hit;
+   logic              commit_hit;
+   logic              curve_hit;
++  logic              range_hit;
+   logic              shadow_open;
+   logic              write_refused;
+   logic              status_write;
+   logic              commit_write;
++  logic              range_write;
+   logic [15:0]       write_value;
+ 
+   // Target and refusal
+@@ -212,17 +216,19 @@
+   assign status_hit  = wr_addr == WORD_STATUS;
+   assign commit_hit  = wr_addr == WORD_COMMIT;
+   assign curve_hit   = wr_addr[11:10] == 2'b10;
++  assign range_hit   = wr_addr == WORD_RANGE;
+   assign shadow_open = wr_strb_full & ~commit_busy;
+ 
+   assign write_refused = ~wr_strb_full
+-                       | ~(shadow_hit | status_hit | commit_hit | curve_hit)
+-                       | ((shadow_hit | curve_hit) & commit_busy)
++                       | ~(shadow_hit | status_hit | commit_hit | curve_hit | range_hit)
++                       | ((shadow_hit | curve_hit | range_hit) & commit_busy)
+                        | (commit_hit & (commit_sampled | commit_sample));
+ 
+   // Accepted writes
+   assign slot_write   = {SLOTS{write_run & shadow_open}} & slot_write_hit;
+   assign status_write = write_run & wr_strb_full & status_hit;
+   assign commit_write = write_run & wr_strb_full & commit_hit & ~commit_sampled & ~commit_sample;
++  assign range_write  = write_run & shadow_open & range_hit;
+ 
+   // Zeros through open gates
+   assign write_value = wr_data[15:0] & {16{~core_reset}};
+@@ -310,6 +316,29 @@
+   assign chroma_gain  = active[GAIN_AT +: 16];
+ 
+   // ==========================================================================
++  // Output range
++  // ==========================================================================
++  logic narrow_shadow;
++
++  // Held outside the flat bank and its clock gates, so that adding it left
++  // the bank layout unchanged. The core reset clears both copies directly.
++  always_ff @(posedge clk) begin
++    if (core_reset) begin
++      narrow_shadow <= 1'b0;
++    end else if (range_write) begin
++      narrow_shadow <= wr_data[0];
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (core_reset) begin
++      output_narrow <= 1'b0;
++    end else if (swap & commit_bits[0]) begin
++      output_narrow <= narrow_shadow;
++    end
++  end
++
++  // ==========================================================================
+   // Commit and status
+   // ==========================================================================
+   logic last_swap;
+@@ -390,6 +419,7 @@
+       WORD_STATUS: read_value = {23'd0, mismatch_seen, 4'd0, curve_select, last_swap,
+                                  commit_sampled, commit_pending};
+       WORD_COMMIT: read_value = {30'd0, commit_bits};
++      WORD_RANGE:  read_value = {31'd0, narrow_shadow};
+       default:     ;
+     endcase
+   end
+@@ -398,7 +428,8 @@
+   assign read_refused = ~(|slot_read_hit)
+                       & (rd_addr != WORD_ID)
+                       & (rd_addr != WORD_STATUS)
+-                      & (rd_addr != WORD_COMMIT);
++                      & (rd_addr != WORD_COMMIT)
++                      & (rd_addr != WORD_RANGE);
+ 
+   // ==========================================================================
+   // Responses
+diff -ruN a/rtl/cortona_tone_mapper.sv b/rtl/cortona_tone_mapper.sv
+--- a/rtl/cortona_tone_mapper.sv
++++ b/rtl/cortona_tone_mapper.sv
+@@ -13,6 +13,7 @@
+   input  logic [7:0]  curve_wr_addr,
+   input  logic [31:0] curve_wr_data,
+   input  logic [15:0] chroma_gain,
++  input  logic        output_narrow,
+   output logic [35:0] pixel
+ );
+ 
+@@ -96,6 +97,24 @@
+     value_s5 <= value_s4;
+   end
+ 
++  // ==========================================================================
++  // Output range
++  // ==========================================================================
++
++  // NARROW is read in cycle 14 with CHROMA_GAIN, the last active read before
++  // a swap, and follows its pixel to both clips.
++  logic narrow_s15, narrow_s16, narrow_s17;
++
++  always_ff @(posedge clk) begin
++    narrow_s15 <= output_narrow;
++    narrow_s16 <= narrow_s15;
++    narrow_s17 <= narrow_s16;
++  end
++
++  // ==========================================================================
++  // Luma format
++  // ==========================================================================
++
+   // satu16(V + i) and the 12-bit format fold into one clamp. The rounding
+   // add of the format commutes with the saturation, because 65535 and every
+   // larger sum map to 4095 and every negative sum maps to 0.
+@@ -112,10 +131,20 @@
+     end else begin
+       luma12_s6 <= luma_rounded[11:0];
+     end
+-    luma12_s7 <= luma12_s6;
+     luma12_s8 <= luma12_s7;
+   end
+ 
++  // Narrow-range luma clip in the first delay register
++  always_ff @(posedge clk) begin
++    if (narrow_s16 && luma12_s6 < 12'd256) begin
++      luma12_s7 <= 12'd256;
++    end else if (narrow_s16 && luma12_s6 > 12'd3760) begin
++      luma12_s7 <= 12'd3760;
++    end else begin
++      luma12_s7 <= luma12_s6;
++    end
++  end
++
+   // ==========================================================================
+   // Chroma gain (samples arrive four cycles after their luma)
+   // ==========================================================================
+@@ -149,13 +178,26 @@
+ 
+     assign chroma_rounded = 17'((21'(scaled_s3) + 21'sd32776) >>> 4);
+ 
+-    always_ff @(posedge clk) begin
++    // Full-range clamp, then the narrow-range clip
++    logic [11:0] chroma_full;
++
++    always_comb begin
+       if (chroma_rounded[16]) begin
+-        chroma12_s4 <= 12'd0;
++        chroma_full = 12'd0;
+       end else if (|chroma_rounded[15:12]) begin
+-        chroma12_s4 <= 12'd4095;
++        chroma_full = 12'd4095;
++      end else begin
++        chroma_full = chroma_rounded[11:0];
++      end
++    end
++
++    always_ff @(posedge clk) begin
++      if (narrow_s17 && chroma_full < 12'd256) begin
++        chroma12_s4 <= 12'd256;
++      end else if (narrow_s17 && chroma_full > 12'd3840) begin
++        chroma12_s4 <= 12'd3840;
+       end else begin
+-        chroma12_s4 <= chroma_rounded[11:0];
++        chroma12_s4 <= chroma_full;
+       end
+     end
+ 
