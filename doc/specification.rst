@@ -263,7 +263,8 @@ write (section 3.2).
 The active coefficient registers are clocked through clock gates whose
 enable is the swap pulse or the core reset. With ``PIECES`` = 2 the swap
 drives 14 gate enables instead of 834 register enables. Each of the 60
-shadow registers is gated by its write decode or the core reset.
+shadow registers is gated by its write decode or the core reset. The
+register that ECO 1 adds is held without a clock gate (section 11.2).
 
 5. Arithmetic
 =============
@@ -972,3 +973,54 @@ flip-flops outside the coefficient bank and its clock gates, so the bank
 layout of section 9.2 and its 14 active groups are unchanged. The ECO
 adds five flip-flops, all on ``clk``: the shadow and active NARROW and
 the three delay registers.
+
+11.3 Method
+-----------
+
+The ECO follows the released flow's database and changes it only where
+the function changed. The patched RTL is synthesized with the block's own
+script. Both synthesized netlists are then simulated on the same 131,072
+random patterns at every register, macro, clock gate and port, which keep
+their RTL names. An endpoint whose words differ has changed. Its fan-in
+cone is copied from the new netlist into the released ``6_final.odb``,
+and the copy stops at every net whose words equal those of a net of the
+released netlist, since that net still stands in the routed block under
+its synthesized name. Gates that then drive nothing are removed.
+
+The new cells start at the mean place of the cells that they join and are
+legalized with every start cell locked. Each new flip-flop hangs on the
+clock leaf of the nearest ungated ``clk`` flip-flop and is stitched into
+that flip-flop's chain just ahead of it, so no chain mixes the clocks.
+Start nets whose pins changed, or whose wires on M1 and M2 run over a new
+cell, lose their wires. Only nets without wires are routed, with the
+clock tree's non-default rule taken off the nets that keep theirs, as in
+the block's own ECO. The repair on the extraction at SS and FF, in
+``func`` and then in ``shift``, may size and buffer, but it clones,
+removes and swaps the pins of no cell, and a start cell keeps its master
+unless the new one has the same outline. The block is then filled,
+extracted and streamed out, and the views are written from it.
+
+11.4 Targets
+------------
+
+The patch of run 22 finds 30 changed endpoints and the five new
+flip-flops. The endpoints are 27 bits of the clipped samples (9 of Y in
+register 17 and 9 of each chroma channel in register 18), bit 0 of the
+read data, the read error and the write error. Their copied cones hold 240 cells, of
+which 85 form the write refusal and 42 the read data, and 156 nets of the
+released netlist are reused. The copy removes 103 released gates. It
+rewires 257 start nets and unwires 297 more that run over new cells, so
+794 nets are routed after the patch.
+
+The ECO's own targets stand as goals in its sign-off configuration. The
+ceilings allow half of the copied cells again for hold and slew buffers
+of the repair, and a quarter more nets for the nets that those buffers
+split.
+
+===============  ======  ===========================================
+Figure           Bound   Derivation
+===============  ======  ===========================================
+cells_moved      0       Start cells are locked in every legalization
+cells_added      360     240 copied cells and 120 for the repair
+nets_rerouted    1,000   794 nets routed after the patch, and 206
+===============  ======  ===========================================

@@ -15,12 +15,136 @@ synth = "$out/1_synth.v"
 odb   = "$out/6_final.odb"
 gds   = "$out/6_final.gds"
 
-# The released routed block is the start
+# The released routed block is the start. The patch removes the gates of
+# the cones that it replaces (reports/5_1_patch.json of the ECO's build
+# lists them), and each new flip-flop is a new sink of the clk tree.
 [frozen]
 start  = "$released/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the ECO keeps the released block's ports, pins, outline, placement and clock tree"
+reason = "the replaced cones' gates are removed, and the five new flip-flops of the output range join the clk tree"
+except = [
+  "_057634_",
+  "_057635_",
+  "_057636_",
+  "_057637_",
+  "_057638_",
+  "_057639_",
+  "_057640_",
+  "_057641_",
+  "_100949_",
+  "_105432_",
+  "_105433_",
+  "_105434_",
+  "_105435_",
+  "_105437_",
+  "_105438_",
+  "_105439_",
+  "_105440_",
+  "_105442_",
+  "_105443_",
+  "_105444_",
+  "_105445_",
+  "_105447_",
+  "_105448_",
+  "_105449_",
+  "_105450_",
+  "_107944_",
+  "_107945_",
+  "_107946_",
+  "_107947_",
+  "_107948_",
+  "_107949_",
+  "_107950_",
+  "_107951_",
+  "_107952_",
+  "_107953_",
+  "_107954_",
+  "_107955_",
+  "_107956_",
+  "_107957_",
+  "_107958_",
+  "_107959_",
+  "_107960_",
+  "_107961_",
+  "_107962_",
+  "_107963_",
+  "_107964_",
+  "_107965_",
+  "_107966_",
+  "_107967_",
+  "_107968_",
+  "_107969_",
+  "_107970_",
+  "_107971_",
+  "_107972_",
+  "_107973_",
+  "_107974_",
+  "_107975_",
+  "_107976_",
+  "_107977_",
+  "_107978_",
+  "_107979_",
+  "_107980_",
+  "_107981_",
+  "_110332_",
+  "_110333_",
+  "_110334_",
+  "_110335_",
+  "_110336_",
+  "_110337_",
+  "_110338_",
+  "_110339_",
+  "_110340_",
+  "_110341_",
+  "_110342_",
+  "_110343_",
+  "_110344_",
+  "_110345_",
+  "_110347_",
+  "_110358_",
+  "_110368_",
+  "_110378_",
+  "_110379_",
+  "_110380_",
+  "_110381_",
+  "_110400_",
+  "_110401_",
+  "_110404_",
+  "_110405_",
+  "_110406_",
+  "_110407_",
+  "_110413_",
+  "_110418_",
+  "_110424_",
+  "_110425_",
+  "_110436_",
+  "_110440_",
+  "_110441_",
+  "_110442_",
+  "_110443_",
+  "_110445_",
+  "_110446_",
+  "_110449_",
+  "_110450_",
+  "output_narrow$_SDFFE_PP0P_",
+  "u_register_file.narrow_shadow$_SDFFE_PP0P_",
+  "u_tone_mapper.narrow_s15$_DFF_P_",
+  "u_tone_mapper.narrow_s16$_DFF_P_",
+  "u_tone_mapper.narrow_s17$_DFF_P_",
+]
+
+# The ECO's own targets (specification, section 11.4)
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 360
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000
 
 # Hand-off views of the ECO's block, committed apart from the released ones
 [[rebuilt]]

@@ -141,13 +141,18 @@ test:
 	tests/run_checks.sh $(CI_CHECKS)
 
 # The whole block from a clean checkout, the command, then the own checks,
-# which run whatever the command's verdict, and the same for ECO 1
+# which run whatever the command's verdict. The released block and ECO 1
+# are judged side by side, each with its own folders.
 OWN_LAYOUT_CHECKS := clock-check clock-check-fault clock-check-balance-fault scan-flush scan-flush-fault layout-check \
                      layout-check-fault reset-check model-check model-check-fault abutment-check \
                      abutment-check-fault-pin abutment-check-fault-skew
 
+.PHONY: signoff-block
+
 signoff: $(OUT)/6_final.gds views
+	$(MAKE) --no-print-directory -k -j2 signoff-block eco1-signoff
+
+signoff-block:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D out=$(OUT) --record; verdict=$$?; \
 	tests/run_checks.sh $(OWN_LAYOUT_CHECKS); checks=$$?; \
-	$(MAKE) --no-print-directory eco1-signoff; eco=$$?; \
-	exit $$(( verdict || checks || eco ))
+	exit $$(( verdict || checks ))

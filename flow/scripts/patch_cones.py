@@ -187,7 +187,7 @@ def simulate(ports, cells):
     for name, kind in ports.items():
         if kind == "output":
             result[("PORT", name)] = net_value(name)
-    return result, driven
+    return result, driven, values
 
 
 def name_anonymous(cells):
@@ -207,8 +207,8 @@ old_ports, old_cells = read_netlist(old_netlist)
 new_ports, new_cells = read_netlist(new_netlist)
 name_anonymous(old_cells)
 name_anonymous(new_cells)
-old_signatures, _ = simulate(old_ports, old_cells)
-new_signatures, new_driven = simulate(new_ports, new_cells)
+old_signatures, _, old_values = simulate(old_ports, old_cells)
+new_signatures, new_driven, new_values = simulate(new_ports, new_cells)
 
 old_registers = {base_name(n) for n, (m, _) in old_cells.items() if is_boundary(m)}
 new_registers = {base_name(n) for n, (m, _) in new_cells.items() if is_boundary(m)}
@@ -277,7 +277,28 @@ for name in added_registers:
 # ----------------------------------------------------------------------------
 # Cone copy
 # ----------------------------------------------------------------------------
+# A net of a new cone whose words equal those of a net of the released
+# netlist is taken from the routed block, where that net still carries its
+# synthesized name, so the copy stops there and keeps the released gates.
+# Constant words are never matched.
+released_nets = {}
+for name, value in old_values.items():
+    if value not in (0, mask) and value not in released_nets:
+        released_nets[value] = name
+
 net_map = {}
+reused = set()
+
+
+def released_net(net):
+    name = released_nets.get(new_values.get(net))
+    if name is None:
+        return None
+    found = block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
+    if found is None or not any(iterm.getIoType() == "OUTPUT" for iterm in found.getITerms()):
+        return None
+    reused.add(found.getName())
+    return found
 
 
 def db_net(net):
@@ -297,6 +318,8 @@ def db_net(net):
             if inst is None:
                 sys.exit(f"patch_cones: {name} is not in the routed block")
             result = output_net(inst.findITerm(pin))
+        elif released_net(net) is not None:
+            result = released_net(net)
         else:
             counter[0] += 1
             inst = odb.dbInst.create(block, db.findMaster(master), f"{prefix}cell_{counter[0]}")
@@ -318,9 +341,11 @@ def db_net(net):
 
 touched = set()
 removed_loads = []
+cone_cells = {}
 
 
 def connect_endpoint(inst, pin, net):
+    before = len(created)
     iterm = inst.findITerm(pin)
     old = iterm.getNet()
     if old is not None:
@@ -328,6 +353,7 @@ def connect_endpoint(inst, pin, net):
         touched.add(old.getName())
         removed_loads.append(old)
     iterm.connect(db_net(net))
+    cone_cells[f"{inst.getName()}/{pin}"] = len(created) - before
 
 
 for key in changed:
@@ -341,6 +367,13 @@ for key in changed:
 for name in added_registers:
     cell = next(n for n in new_cells if base_name(n) == name)
     connect_endpoint(register_insts[name], "D", new_cells[cell][1]["D"])
+
+# Released nets that a copied cell now loads (register outputs, ports and
+# reused nets) gained a pin, so they are routed again as well
+for inst in created:
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None:
+            touched.add(iterm.getNet().getName())
 
 # ----------------------------------------------------------------------------
 # Sweep of the replaced logic
@@ -511,11 +544,13 @@ for name in sorted(touched):
 report = {
     "added_registers": added_registers,
     "changed_endpoints": [f"{name}/{pin}" for name, pin in changed],
+    "cone_cells": cone_cells,
     "cells_added": sorted(inst.getName() for inst in created),
     "cells_removed": sorted(removed),
     "clock_sinks": sinks,
     "stitches": stitches,
     "nets_rewired": sorted(touched),
+    "nets_reused": sorted(reused),
 }
 os.makedirs(f"{out}/reports", exist_ok=True)
 with open(f"{out}/reports/5_1_patch.json", "w") as handle:
@@ -523,7 +558,7 @@ with open(f"{out}/reports/5_1_patch.json", "w") as handle:
 with open(f"{out}/reports/start_cells.txt", "w") as handle:
     handle.write("".join(f"{name}\n" for name in sorted(start_names - set(removed))))
 print(f"patch_cones: {len(created)} cells added, {len(removed)} removed, {len(sinks)} clock sinks added, "
-      f"{rewired} nets lose their wires")
+      f"{len(reused)} released nets reused, {rewired} nets lose their wires")
 
 odb.write_db(db, f"{out}/5_1_patch.odb.tmp")
 os.replace(f"{out}/5_1_patch.odb.tmp", f"{out}/5_1_patch.odb")

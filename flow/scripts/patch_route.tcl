@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/wire_shapes.tcl
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
@@ -243,48 +244,97 @@ if {$step ne "place" && ![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Repair on the extraction
 # ----------------------------------------------------------------------------
-# The start cells are marked do-not-touch, so the repair sizes and buffers
-# only the new logic and the nets that it drives.
-if {$step ne "place"} {
+# The repair may size, buffer and exchange the flavour of any cell, but it
+# removes, clones and swaps the pins of none, and a start cell that it gives
+# other shapes takes its master back, since start cells keep their places.
+proc repair {mode} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $::released [$inst getName]]} {
+      dict set masters [$inst getName] [$inst getMaster]
+    }
+  }
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
+  }
+  set options [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose \
+                 -hold_margin $::env(PATCH_HOLD_MARGIN_PS)]
+  if {$mode eq "func"} {
+    repair_timing -setup -hold -setup_margin $::env(PATCH_SETUP_MARGIN_PS) -repair_tns 100 {*}$options
+  } else {
+    repair_timing -hold {*}$options
+  }
+  set undone 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 89 "The repair removed $name, a start cell."
+    }
+    if {[$inst getMaster] ne $master && [$inst getMaster] ne "NULL"
+        && ([[$inst getMaster] getWidth] != [$master getWidth]
+            || [[$inst getMaster] getHeight] != [$master getHeight])} {
+      $inst swapMaster $master
+      incr undone
+    }
+  }
+  utl::info FLW 90 "$undone new sizes of start cells undone."
+}
+
+# Start nets whose wires on M1 to M2 run over a new cell would short its
+# pins, so they lose their wires and are routed again
+proc unwire_covered {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $::released [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set covered 0
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ni {M1 M2 VIA12}} continue
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} break
+    }
+    if {$covered} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 91 "$count start nets with wires over new cells lose their wires."
+}
+
+if {$step eq "place"} {
+  remove_fillers
+  legalize_new_cells
+  unwire_covered
+} else {
   read_spef -corner ss $::env(OUT)/$input.spef
   read_spef -corner ff $::env(OUT)/$input.spef
   read_constraints $mode
   report_corners before
-  set touched 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]]} {
-      $inst setDoNotTouch 1
-      incr touched
-    }
-  }
-  utl::info FLW 85 "$touched start cells kept as they are."
   set cells_before [cell_states]
   set terminals_before [net_terminals]
-  if {$mode eq "func"} {
-    repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
-    repair_timing -setup -hold \
-      -setup_margin $::env(PATCH_SETUP_MARGIN_PS) \
-      -hold_margin  $::env(PATCH_HOLD_MARGIN_PS) \
-      -repair_tns 100 -verbose
-  } else {
-    repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN_PS) -verbose
-  }
-  foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]]} {
-      $inst setDoNotTouch 0
-    }
-  }
-} else {
-  remove_fillers
+  repair $mode
+  legalize_new_cells
+  unwire_changed $cells_before $terminals_before
 }
 
 # ----------------------------------------------------------------------------
-# Legalization and routing
+# Routing
 # ----------------------------------------------------------------------------
-legalize_new_cells
-if {$step ne "place"} {
-  unwire_changed $cells_before $terminals_before
-}
 route_unwired
 save_design $output
 extract_corners $output
