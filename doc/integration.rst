@@ -64,6 +64,18 @@ stand, and ``make views`` runs no stage of the flow. A view is written
 again when its inputs or the settings it reads change. After a new pass,
 ``make gds`` is followed by ``make views`` and ``make views-commit``.
 
+2.3 ECO 1
+---------
+
+ECO 1 adds the narrow-range output (Cortona-HDRC HDR Composer and Tone
+Mapper, section 11) to the routed block of release 1.2. Its block keeps
+the macro name ``cortona_hdrc``, the outline, every pin and the clock
+structure, so it replaces the released block in the row without a change
+at the top. ``make eco1-views`` writes its views under the same names into
+``build/cortona_hdrc_eco1/views``, and ``make eco1-views-commit`` copies
+its LEF and Liberty models into ``views/eco1/``, apart from the released
+ones in ``views/``. The top reads one set or the other.
+
 3. Pins
 =======
 

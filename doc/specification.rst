@@ -1008,9 +1008,9 @@ flip-flops. The endpoints are 27 bits of the clipped samples (9 of Y in
 register 17 and 9 of each chroma channel in register 18), bit 0 of the
 read data, the read error and the write error. Their copied cones hold 240 cells, of
 which 85 form the write refusal and 42 the read data, and 156 nets of the
-released netlist are reused. The copy removes 103 released gates. It
-rewires 257 start nets and unwires 297 more that run over new cells, so
-794 nets are routed after the patch.
+released netlist are reused. The copy removes 103 released gates. The
+365 start nets whose pins changed and 269 more that run over new cells
+lose their wires, so 874 nets are routed after the patch.
 
 The ECO's own targets stand as goals in its sign-off configuration. The
 ceilings allow half of the copied cells again for hold and slew buffers
@@ -1022,5 +1022,5 @@ Figure           Bound   Derivation
 ===============  ======  ===========================================
 cells_moved      0       Start cells are locked in every legalization
 cells_added      360     240 copied cells and 120 for the repair
-nets_rerouted    1,000   794 nets routed after the patch, and 206
+nets_rerouted    1,100   874 nets routed after the patch, and 226
 ===============  ======  ===========================================

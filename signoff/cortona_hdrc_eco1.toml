@@ -144,7 +144,7 @@ max    = 360
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1000
+max    = 1100
 
 # Hand-off views of the ECO's block, committed apart from the released ones
 [[rebuilt]]

@@ -124,7 +124,10 @@ eco1-gds: $(ECO1_OUT)/6_final.gds
 # ----------------------------------------------------------------------------
 # The flow's view, check and sign-off rules, run on the ECO's folder. Its
 # committed views stand in views/eco1, apart from the released block's.
-ECO1_OVERRIDES  := OUT=$(ECO1_OUT) VIEWS_COMMITTED=views/eco1 MODEL_LIBS=views/eco1 \
+# The view folder and database are exported by the flow, so a sub-make
+# would inherit the released ones unless they are named here.
+ECO1_OVERRIDES  := OUT=$(ECO1_OUT) VIEWS_DIR=$(ECO1_OUT)/views VIEWS_DB=$(ECO1_OUT)/6_final.odb \
+                   VIEWS_COMMITTED=views/eco1 MODEL_LIBS=views/eco1 \
                    SIGNOFF_CONFIG=$(ECO1_CONFIG) OWN_CHECKS=build/owncheck_eco1 SCRATCH=build/flow_eco1 \
                    PLACED=$(ECO1_OUT)/6_final.odb
 ECO1_OWN_CHECKS := clock-check scan-flush layout-check check-floorplan model-check abutment-check \

@@ -249,6 +249,7 @@ if {$step ne "place" && ![grt::have_routes]} {
 # other shapes takes its master back, since start cells keep their places.
 proc repair {mode} {
   set block [ord::get_db_block]
+  set ::untouchable {}
   set masters [dict create]
   foreach inst [$block getInsts] {
     if {[dict exists $::released [$inst getName]]} {
@@ -261,9 +262,39 @@ proc repair {mode} {
   set options [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose \
                  -hold_margin $::env(PATCH_HOLD_MARGIN_PS)]
   if {$mode eq "func"} {
-    repair_timing -setup -hold -setup_margin $::env(PATCH_SETUP_MARGIN_PS) -repair_tns 100 {*}$options
+    lappend options -setup -hold -setup_margin $::env(PATCH_SETUP_MARGIN_PS) -repair_tns 100
   } else {
-    repair_timing -hold {*}$options
+    lappend options -hold
+  }
+
+  # The resizer stops (RSZ-0074) on a net whose kept route guides miss one
+  # of its pins. That net and its driver are left alone, and the repair runs
+  # again from where it stopped.
+  set log $::env(OUT)/logs/patch_${mode}_repair.log
+  close [open $log w]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $log -append [list repair_timing {*}$options]} message]} {
+      break
+    }
+    set stream [open $log]
+    set found [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '([^']+)' and net '([^']+)'} [read $stream]]
+    close $stream
+    if {$message ne "RSZ-0074" || ![llength $found] || $attempt == 20} {
+      utl::error FLW 92 "Repair failed with $message."
+    }
+    lassign [lrange $found end-2 end] line pin name
+    set net [$block findNet $name]
+    set driver [$block findInst [file dirname $pin]]
+    if {$net eq "NULL" || $driver eq "NULL"} {
+      utl::error FLW 93 "Net $name or the cell of $pin is not in the block."
+    }
+    $net setDoNotTouch 1
+    $driver setDoNotTouch 1
+    lappend ::untouchable $net $driver
+    utl::info FLW 94 "Net $name and its driver are left out of the repair, their guides miss a pin."
+  }
+  foreach object $::untouchable {
+    $object setDoNotTouch 0
   }
   set undone 0
   dict for {name master} $masters {

@@ -123,8 +123,9 @@ Noticed and left alone:
 | `tests/` | Own checks: four-state reset, scan flush, clock tree, layout, timing models, abutment |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD stages under make, settings in `flow/config.mk` |
-| `signoff/` | Sign-off configuration, limits and the open items |
-| `views/` | Committed LEF and Liberty (SS, TT, FF) of the routed block, written by `make views-commit` |
+| `eco/eco1/` | ECO 1: patches of the RTL, model, cases and bench, and its make stages (`eco1.mk`) |
+| `signoff/` | Sign-off configurations of the block and of ECO 1, limits and the open items |
+| `views/` | Committed LEF and Liberty (SS, TT, FF) of the routed block, written by `make views-commit`; those of ECO 1 in `views/eco1/` (`make eco1-views-commit`) |
 | `runs/` | Run table, run records and the layout pictures (`make picture`, `make picture-grid`) |
 
 ## Tools
@@ -138,10 +139,12 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through global placement and scan stitching with the placement, early sign-off and floorplan checks |
+| `make test` | The CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement and scan stitching with the placement, early sign-off and floorplan checks, and for ECO 1 the patched model's tests, `signoff run --only lock,design,bench` on the patched copy and the early sign-off of its synthesized netlist |
 | `make gds` | The flow from synthesis to GDS in `build/cortona_hdrc`: after routing, the ECO (repair on the extraction in `func` and `shift`, then routing of the nets without wires, with the clock tree's non-default rules off the nets that keep theirs) and the trim stage on the ECO's extraction (the `axil_clk` root delay and slew, by threshold flavour) |
 | `make eco` | The flow up to the ECO's database (`5_5_eco.odb`) |
-| `make signoff` | `make gds` and `make views`, then the whole `signoff run` with `--record`, then every own check of the routed block |
+| `make signoff` | `make gds` and `make views`, then, side by side, the whole `signoff run` with `--record` and every own check of the released block, and the same for ECO 1 (`make eco1-signoff`) |
+| `make eco1-gds` | ECO 1 on the released `6_final.odb` in `build/cortona_hdrc_eco1`: the patched copy in `build/eco1/src`, its synthesis, the cone patch, legalization and routing, repair in `func` and `shift`, fill, final database and GDS (specification, section 11.3) |
+| `make eco1-views`, `make eco1-views-commit` | The ECO's hand-off views in `build/cortona_hdrc_eco1/views`, and their LEF and Liberty copied into `views/eco1/` |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the routed block in `build/cortona_hdrc/views` |
 | `make model-check`, `make abutment-check` | The exit checks of the views (integration notes, section 4) |
 | `make ir-estimate` | The flow's own static drop estimate of the grid settings on a placed database |
