@@ -967,8 +967,10 @@ Reg.   Luma                                 Cb and Cr
 =====  ===================================  =====================================
 
 The luma clip takes the first of the two spare luma registers, so it adds
-no gate to the format path of register 16. The chroma clip follows the
-clamp of register 18 in the same cycle. OUTPUT_RANGE is held in two
+no gate to the format path of register 16. The chroma clip shares
+register 18 with the clamp, and its bounds are decided from the rounded
+value beside the clamp, not from the clamped sample, since the clamp path
+has little time to spare (run 22). OUTPUT_RANGE is held in two
 flip-flops outside the coefficient bank and its clock gates, so the bank
 layout of section 9.2 and its 14 active groups are unchanged. The ECO
 adds five flip-flops, all on ``clk``: the shadow and active NARROW and
@@ -1003,14 +1005,15 @@ extracted and streamed out, and the views are written from it.
 11.4 Targets
 ------------
 
-The patch of run 22 finds 30 changed endpoints and the five new
+The patch of run 23 finds 30 changed endpoints and the five new
 flip-flops. The endpoints are 27 bits of the clipped samples (9 of Y in
 register 17 and 9 of each chroma channel in register 18), bit 0 of the
-read data, the read error and the write error. Their copied cones hold 240 cells, of
-which 85 form the write refusal and 42 the read data, and 156 nets of the
-released netlist are reused. The copy removes 103 released gates. The
-365 start nets whose pins changed and 269 more that run over new cells
-lose their wires, so 874 nets are routed after the patch.
+read data, the read error and the write error. Their copied cones hold
+198 cells, of which 62 form the write refusal and 41 the read data, and
+164 nets of the released netlist are reused. The copy removes 110
+released gates. The 361 start nets whose pins changed and 247 more that
+run over new cells lose their wires, so 806 nets are routed after the
+patch.
 
 The ECO's own targets stand as goals in its sign-off configuration. The
 ceilings allow half of the copied cells again for hold and slew buffers
@@ -1021,6 +1024,6 @@ split.
 Figure           Bound   Derivation
 ===============  ======  ===========================================
 cells_moved      0       Start cells are locked in every legalization
-cells_added      360     240 copied cells and 120 for the repair
-nets_rerouted    1,100   874 nets routed after the patch, and 226
+cells_added      300     198 copied cells and 102 for the repair
+nets_rerouted    1,010   806 nets routed after the patch, and 204
 ===============  ======  ===========================================

@@ -229,7 +229,7 @@ figure that the stage does not give.
      - ``make signoff`` on a new machine
    * - 21
      - 8dacf72
-     - Probe on run 20's database before the ECO (``make unwire-probe``): 20 flavour exchanges cost their 40 nets the wires inside an incremental global route, also when taken back, and none outside; the cause of the 9 nets that the ECO's repair leaves without wires
+     - Probe on run 20's database before the ECO (``make unwire-probe``): 20 flavour exchanges cost their 40 nets the wires inside an incremental global route, also when taken back, and none outside; the cause of 8 of the 9 nets that the ECO's repair leaves without wires
      - --
      - --
      - --

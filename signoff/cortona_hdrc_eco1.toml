@@ -16,12 +16,13 @@ odb   = "$out/6_final.odb"
 gds   = "$out/6_final.gds"
 
 # The released routed block is the start. The patch removes the gates of
-# the cones that it replaces (reports/5_1_patch.json of the ECO's build
-# lists them), and each new flip-flop is a new sink of the clk tree.
+# the cones that it replaces, renames the registers whose inferred kind
+# changed (reports/5_1_patch.json of the ECO's build lists both), and each
+# new flip-flop is a new sink of the clk tree.
 [frozen]
 start  = "$released/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the replaced cones' gates are removed, and the five new flip-flops of the output range join the clk tree"
+reason = "the replaced cones' gates are removed, registers whose inferred kind changed take the new netlist's name, and the five new flip-flops of the output range join the clk tree"
 except = [
   "_057634_",
   "_057635_",
@@ -31,22 +32,29 @@ except = [
   "_057639_",
   "_057640_",
   "_057641_",
+  "_100948_",
   "_100949_",
-  "_105432_",
+  "_100951_",
+  "_100953_",
+  "_100955_",
+  "_100956_",
+  "_100958_",
+  "_100961_",
+  "_100963_",
+  "_100965_",
+  "_100966_",
+  "_100968_",
+  "_105430_",
+  "_105431_",
   "_105433_",
-  "_105434_",
   "_105435_",
   "_105437_",
   "_105438_",
-  "_105439_",
   "_105440_",
-  "_105442_",
   "_105443_",
-  "_105444_",
   "_105445_",
   "_105447_",
   "_105448_",
-  "_105449_",
   "_105450_",
   "_107944_",
   "_107945_",
@@ -126,6 +134,34 @@ except = [
   "_110446_",
   "_110449_",
   "_110450_",
+  "tone_pixel[20]$_SDFF_PP0_",
+  "tone_pixel[32]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[0]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[10]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[11]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[1]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[2]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[3]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[4]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[5]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[6]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[7]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[8]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[9]$_DFF_P_",
+  "tone_pixel[20]$_SDFF_PP1_",
+  "tone_pixel[32]$_SDFF_PP1_",
+  "u_tone_mapper.luma12_s7[0]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[10]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[11]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[1]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[2]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[3]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[4]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[5]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[6]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[7]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[8]$_SDFF_PP1_",
+  "u_tone_mapper.luma12_s7[9]$_SDFF_PP0_",
   "output_narrow$_SDFFE_PP0P_",
   "u_register_file.narrow_shadow$_SDFFE_PP0P_",
   "u_tone_mapper.narrow_s15$_DFF_P_",
@@ -140,11 +176,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 360
+max    = 300
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1100
+max    = 1010
 
 # Hand-off views of the ECO's block, committed apart from the released ones
 [[rebuilt]]

@@ -47,7 +47,9 @@ eco1-src: $(ECO1_SRC)/.done
 # ----------------------------------------------------------------------------
 # Stages on the released database
 # ----------------------------------------------------------------------------
-# The stage rule of the flow, with the ECO's own stamps and logs
+ifneq ($(ECO1_OUT),$(OUT))
+# The stage rule of the flow, with the ECO's own stamps and logs. A sub-make
+# that views or checks the ECO's folder as OUT needs none of them.
 RELEASED_STAMPS := $(STAMPS)
 RELEASED_LOGS   := $(LOGS)
 STAMPS          := $(ECO1_OUT)/stamps
@@ -116,6 +118,7 @@ $(ECO1_OUT)/6_final.def $(ECO1_OUT)/6_final.v: $(ECO1_OUT)/6_final.odb ;
 
 STAMPS := $(RELEASED_STAMPS)
 LOGS   := $(RELEASED_LOGS)
+endif
 
 eco1-gds: $(ECO1_OUT)/6_final.gds
 

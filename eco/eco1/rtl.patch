@@ -185,34 +185,27 @@ diff -ruN a/rtl/cortona_tone_mapper.sv b/rtl/cortona_tone_mapper.sv
    // ==========================================================================
    // Chroma gain (samples arrive four cycles after their luma)
    // ==========================================================================
-@@ -149,13 +178,26 @@
+@@ -149,8 +178,22 @@
  
      assign chroma_rounded = 17'((21'(scaled_s3) + 21'sd32776) >>> 4);
  
--    always_ff @(posedge clk) begin
-+    // Full-range clamp, then the narrow-range clip
-+    logic [11:0] chroma_full;
++    // The narrow-range bounds are taken from the rounded value beside the
++    // full-range clamp, so that the clip is decided beside the clamp and
++    // not after it.
++    logic below_narrow;
++    logic above_narrow;
 +
-+    always_comb begin
-       if (chroma_rounded[16]) begin
--        chroma12_s4 <= 12'd0;
-+        chroma_full = 12'd0;
-       end else if (|chroma_rounded[15:12]) begin
--        chroma12_s4 <= 12'd4095;
-+        chroma_full = 12'd4095;
-+      end else begin
-+        chroma_full = chroma_rounded[11:0];
-+      end
-+    end
++    assign below_narrow = chroma_rounded[16] | ~|chroma_rounded[15:8];
++    assign above_narrow = ~chroma_rounded[16]
++                        & ((|chroma_rounded[15:12]) | ((&chroma_rounded[11:8]) & (|chroma_rounded[7:0])));
 +
-+    always_ff @(posedge clk) begin
-+      if (narrow_s17 && chroma_full < 12'd256) begin
+     always_ff @(posedge clk) begin
+-      if (chroma_rounded[16]) begin
++      if (narrow_s17 && below_narrow) begin
 +        chroma12_s4 <= 12'd256;
-+      end else if (narrow_s17 && chroma_full > 12'd3840) begin
++      end else if (narrow_s17 && above_narrow) begin
 +        chroma12_s4 <= 12'd3840;
-       end else begin
--        chroma12_s4 <= chroma_rounded[11:0];
-+        chroma12_s4 <= chroma_full;
-       end
-     end
- 
++      end else if (chroma_rounded[16]) begin
+         chroma12_s4 <= 12'd0;
+       end else if (|chroma_rounded[15:12]) begin
+         chroma12_s4 <= 12'd4095;

@@ -261,6 +261,23 @@ def centre(inst):
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
 
 
+# Yosys names a flip-flop after its register and the kind that it inferred
+# ($_SDFF_PP0_, $_SDFF_PP1_ and so on). A register whose kind changed keeps
+# its place but takes the new netlist's name, so that the equivalence
+# check pairs it.
+def db_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+renamed = {}
+for name, (master, connections) in new_cells.items():
+    inst = db_cells.get(base_name(name))
+    if inst is None or anonymous(name) or not is_register(master):
+        continue
+    if inst.getName() != db_name(name):
+        renamed[inst.getName().replace("\\", "")] = name
+        inst.rename(db_name(name))
+
 # New registers, as scan flops; they take their places, clock and chain below
 register_insts = {}
 for name in added_registers:
@@ -294,7 +311,7 @@ def released_net(net):
     name = released_nets.get(new_values.get(net))
     if name is None:
         return None
-    found = block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
+    found = block.findNet(db_name(name))
     if found is None or not any(iterm.getIoType() == "OUTPUT" for iterm in found.getITerms()):
         return None
     reused.add(found.getName())
@@ -510,6 +527,7 @@ for name in added_registers:
     nearest = min(same, key=lambda flop: (centre(flop)[0] - x) ** 2 + (centre(flop)[1] - y) ** 2)
     inst.findITerm("CLK").connect(nearest.findITerm("CLK").getNet())
     inst.findITerm("SE").connect(nearest.findITerm("SE").getNet())
+    touched.add(nearest.findITerm("CLK").getNet().getName())
     touched.add(nearest.findITerm("SE").getNet().getName())
 
     # Into the chain just ahead of that flop
@@ -547,6 +565,7 @@ report = {
     "cone_cells": cone_cells,
     "cells_added": sorted(inst.getName() for inst in created),
     "cells_removed": sorted(removed),
+    "cells_renamed": renamed,
     "clock_sinks": sinks,
     "stitches": stitches,
     "nets_rewired": sorted(touched),
