@@ -237,3 +237,13 @@ figure that the stage does not give.
      - --
      - --
      - Why the ECO's repair leaves nets without wires
+   * - 22
+     - 6bb1d0d
+     - ECO 1 on run 20's routed block (``make eco1-gds``), third build: 240 cells copied, 103 removed, 874 nets routed after the patch and 165 after the repair; views and the ECO configuration's whole sign-off run (SIGNOFF FAIL, 23 passed, 7 failed); scan flush, layout, floorplan and reset checks passed
+     - -66.3 (sign-off)
+     - -460.2 (flow)
+     - +5.7 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers in 50 windows, 4 open clock leaves
+     - 52.53% utilization
+     - ECO 1, first builds

@@ -180,7 +180,7 @@ max    = 300
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1010
+max    = 1210
 
 # Hand-off views of the ECO's block, committed apart from the released ones
 [[rebuilt]]

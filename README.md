@@ -35,52 +35,91 @@ empty build folder at 269dc94 gave the same verdict, views and figures
 (run 20). The released RTL is frozen (specification, section 10.5), and
 the outline is 122.418 x 183.600 um of core (section 8.1).
 
-ECO 1, narrow-range output, is being made as a functional ECO on the
-routed database of release 1.2. It is not yet signed off.
+ECO 1, narrow-range output (specification, section 11), is made as a
+functional ECO on the routed database of release 1.2 and is **not signed
+off**. Its patches, stages (`make eco1-gds`) and sign-off configuration
+`cortona_hdrc_eco1` are in place, and CI runs its model tests, lock,
+design, bench and early checks. Its first full build (run 22, the
+patches of commit 6bb1d0d) passed 23 checks of the whole `signoff run`,
+`frozen` and the ECO's goals among them, and failed 7: setup at SS by
+66.3 ps behind the chroma clip, 4 clock leaf nets left open, which also
+failed `lvs` and `parasitics`, one register that `equiv` and `rtl` could
+not pair by name, and `rebuilt`, since no ECO views are committed. Commit
+5ab29f2 mends each cause in the RTL patch and the cone patch, and has
+not been built through routing yet. The misses stand in `signoff/pending`.
+`make signoff` has not been run as one command with the ECO in it, and
+the ECO is not released. The released block's configuration now takes
+its modes, memories and ports from `signoff/cortona_hdrc.common.toml`,
+shared with the ECO's. Its `lock`, `design`, `bench`, `coverage` and
+`mutants` passed in CI on a clean clone of 86ca7fc, and its whole run
+was not repeated.
 
 The run table in `runs/runs.rst` lists every deciding run of the block,
 and the record of each run lies beside it in `runs/`.
 
 ## Targets
 
-The table below holds the targets against the figures of release 1.2.
-Sign-off figures come from the whole `signoff run` with `--record`
-inside `make signoff` of run 19, and the own checks' figures from the
-same command. The whole-die deck ran in run 18. Runs 18 and 19 were made
-at commit 8453d24, and run 20 (commit 269dc94, on a new machine) gave
-the same figures.
+The table below holds the targets against the figures of release 1.2
+and of ECO 1's first full build. The release's sign-off figures come
+from the whole `signoff run` with `--record` inside `make signoff` of
+run 19, and the own checks' figures from the same command. The
+whole-die deck ran in run 18. Runs 18 and 19 were made at commit
+8453d24, and run 20 (commit 269dc94, on a new machine) gave the same
+figures. The ECO's come from the whole `signoff run` of its
+configuration on the build of run 22 (patches and scripts of commit
+6bb1d0d), run on its own and not recorded, and from the own checks run
+on that build. That build is not signed off, and commit 5ab29f2 changes
+the patch that it was made from.
 
-| Target | Limit | Release 1.2 | Source |
-|---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, slack >= 0 | +11.8 ps (`dq_clip[16]` to a composer register); shift +2,137 ps | sign-off, run 19 |
-| Hold at SS, TT and FF | slack >= 0 | +6.9 ps at FF (`curve_wr_addr[4]` to a curve SRAM's address, an estimate), both modes | sign-off, run 19 |
-| Slew at SS | Liberty's limit, 320 ps | 312.7 ps worst, 0 pins over | sign-off, run 19 |
-| Throughput | >= 1.0 pixel per cycle | 1.0000 | bench `workload`, run 19 |
-| Latency | <= 24 cycles | 18 | bench `workload`, run 19 |
-| Cells | about 50,000, at most 100,000 | 62,054 synthesized, 75,354 placed | sign-off `size`, `make layout-check`, run 19 |
-| Die | at most 23,533 um2, width / height 0.66 to 0.67 | 23,532 um2, 0.666 | sign-off, run 19 |
-| Utilization | 52 +/- 2% | 52.46% | `make layout-check`, run 19 |
-| SLVT share | <= 25% of cells | 9.80% | `make layout-check`, run 19 |
-| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 271.5 ps (latest register), 45.0 ps | `make clock-check`, run 19 |
-| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 267.7 ps, 10.6 ps | `make clock-check`, run 19 |
-| `axil_clk` less `clk` mean insertion | specification, section 8.4 (12 ps) | +5.5 ps SS, -2.0 ps TT, -6.9 ps FF | `make clock-check`, run 19 |
-| Liberty views against the block | every port arc within 10 ps | worst 0.8 ps over 8,064 arcs at SS, TT and FF | `make model-check`, run 19 |
-| Four instances abutted | pins on their twins, pass-through met | met up to 69.1 ps of skew at FF; 50 ps allowed | `make abutment-check`, run 19 |
-| Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | sign-off, run 19 |
-| DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean (50 of 247 windows) | sign-off, run 19 |
-| DRC (the flow's deck over the whole die) | no rule that stock blocks keep | clean (54 windows with a 2 um halo) | `make klayout-drc`, run 18 |
-| LVS (metal traced to pins) | no open or short | clean | sign-off, run 19 |
-| Line and branch coverage | >= 90% | 100% lines, 99.4% branches | sign-off, run 19 |
-| Mutants caught | >= 85% (70% in control) | 100%, 100% | sign-off, run 19 |
-| Power at SS, workload | -- | 50.6 mW (SRAMs estimated) | sign-off, run 19 |
+| Target | Limit | Release 1.2 | ECO 1, run 22 | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 841.7 ps, slack >= 0 | +11.8 ps (`dq_clip[16]` to a composer register); shift +2,137 ps | -66.3 ps (`tone_pixel[31]`), missed | sign-off, run 19; ECO run 22 |
+| Hold at SS, TT and FF | slack >= 0 | +6.9 ps at FF (`curve_wr_addr[4]` to a curve SRAM's address, an estimate), both modes | +5.7 ps at FF, both modes | sign-off, run 19; ECO run 22 |
+| Slew at SS | Liberty's limit, 320 ps | 312.7 ps worst, 0 pins over | 0 pins over | sign-off, run 19; ECO run 22 |
+| Throughput | >= 1.0 pixel per cycle | 1.0000 | 1.0000 | bench `workload`, run 19; ECO run 22 |
+| Latency | <= 24 cycles | 18 | 18 | bench `workload`, run 19; ECO run 22 |
+| Cells | about 50,000, at most 100,000 | 62,054 synthesized, 75,354 placed | 62,520 synthesized, 75,511 placed | sign-off `size`, `make layout-check`, run 19; ECO run 22 |
+| Die | at most 23,533 um2, width / height 0.66 to 0.67 | 23,532 um2, 0.666 | 23,532 um2, 0.666 | sign-off, run 19; ECO run 22 |
+| Utilization | 52 +/- 2% | 52.46% | 52.53% | `make layout-check`, run 19; ECO run 22 |
+| SLVT share | <= 25% of cells | 9.80% | 9.84% | `make layout-check`, run 19; ECO run 22 |
+| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 271.5 ps (latest register), 45.0 ps | not run | `make clock-check`, run 19 |
+| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 267.7 ps, 10.6 ps | not run | `make clock-check`, run 19 |
+| `axil_clk` less `clk` mean insertion | specification, section 8.4 (12 ps) | +5.5 ps SS, -2.0 ps TT, -6.9 ps FF | not run | `make clock-check`, run 19 |
+| Liberty views against the block | every port arc within 10 ps | worst 0.8 ps over 8,064 arcs at SS, TT and FF | not run | `make model-check`, run 19 |
+| Four instances abutted | pins on their twins, pass-through met | met up to 69.1 ps of skew at FF; 50 ps allowed | not run | `make abutment-check`, run 19 |
+| Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | 0.82% (worst rail) | sign-off, run 19; ECO run 22 |
+| DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean (50 of 247 windows) | clean (50 of 247 windows) | sign-off, run 19; ECO run 22 |
+| DRC (the flow's deck over the whole die) | no rule that stock blocks keep | clean (54 windows with a 2 um halo) | not run | `make klayout-drc`, run 18 |
+| LVS (metal traced to pins) | no open or short | clean | 4 clock leaf nets open | sign-off, run 19; ECO run 22 |
+| Line and branch coverage | >= 90% | 100% lines, 99.4% branches | 100% lines, 99.5% branches | sign-off, run 19; ECO run 22 |
+| Mutants caught | >= 85% (70% in control) | 100%, 100% | 100%, 100% | sign-off, run 19; ECO run 22 |
+| Power at SS, workload | -- | 50.6 mW (SRAMs estimated) | 50.6 mW (SRAMs estimated) | sign-off, run 19; ECO run 22 |
+| ECO: start cells moved | 0 | -- | 0 | sign-off `frozen`, run 22 |
+| ECO: cells added | at most 300 (360 at run 22's patch) | -- | 260 | sign-off `frozen`, run 22 |
+| ECO: nets rerouted | at most 1,210 (1,100 at run 22's patch) | -- | 1,097 | sign-off `frozen`, run 22 |
 
 Paths and power that touch the SRAMs are estimates, since their timing and
 power views are typical only. Scan flush passed on 16 chains and 8,379
-flip-flops (run 19).
+flip-flops (run 19), and on the ECO's build on 16 chains and 8,384
+flip-flops, the five new ones on three `clk` chains (run 22).
 
 ## Open items
 
-- The ECO's repair leaves the nets of a cell that it exchanges for
+- ECO 1 is not signed off (run 22, `signoff/pending`). The next work is
+  a build of commit 5ab29f2 through routing, its whole sign-off run, the
+  ECO's views committed in `views/eco1/`, the clock tree, model and
+  abutment checks on them, one `make signoff` with both configurations,
+  and `signoff run --release` on the ECO's.
+- In run 22 the resizer stopped on four nets whose route guides missed a
+  pin (RSZ-0074), all of them nets that the patch had routed again. The
+  repair now leaves such a net and its driver out and carries on. Why the
+  global router's guides miss those pins was not traced.
+- On the ECO's patched copy, mutants drawn with seeds other than the
+  default leave survivors in released logic (the AXI4-Lite slave, the
+  skew FIFO and the product), seed 12 catching 24 of 30, under the bar of
+  85%. No test was added for them yet. Every mutant drawn in the ECO's
+  new logic over seeds 1 to 12 was caught.
+- The released flow's ECO stage leaves the nets of a cell that it exchanges for
   another threshold flavour without wires. The incremental global
   router, inside which the resizer makes its moves, destroys the wires of
   every net of a cell whose master changes, also when the change is
@@ -90,7 +129,7 @@ flip-flops (run 19).
   undone trials", and the ninth was not traced. The message is left as
   it is, since a change to `eco.tcl` reruns the ECO and every stage
   after it.
-- The ECO repairs no slew on the nets that it keeps (clock and
+- The released flow's ECO stage repairs no slew on the nets that it keeps (clock and
   high-fanout nets). The 26 pins over the limit on the extraction of
   runs 12 and 18 lay on such a net, and the trim stage's flavour exchange
   of its driver cleared them.
@@ -100,9 +139,10 @@ Noticed and left alone:
 - Nothing warns when a flow change makes the committed views stale, so a
   clean `make signoff` after such a change fails `rebuilt` until the new
   views are committed (run 12).
-- The model's case generator hangs when asked for every case at once
-  (`python3 model/make_cases.py` without arguments, in the `mismatch`
-  scenario), so cases are made one by name.
+- The model's case generator does not finish the `mismatch` case, even
+  when it is asked for that case alone, so the released `mismatch` files
+  cannot be written again. The ECO's cases (`narrow`, `commit`,
+  `core_reset`) are made one by name and are not affected.
 - OpenROAD's resizer stops with EST-0104 after a master exchange inside
   an incremental global route (run 09).
 - The tree stage's database of run 15 differs from run 12's in 3 bytes,
