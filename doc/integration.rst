@@ -234,6 +234,21 @@ Chains               Clock      Length   Inverting
 12                   axil_clk   91       yes
 ===================  =========  =======  ==========
 
+ECO 1 stitches each of its five new flip-flops into the ``clk`` chain of
+the nearest ungated ``clk`` flip-flop, just ahead of it, so the
+``axil_clk`` chain keeps its 91 flip-flops. In the ECO's build of run 22
+the scan flush passed on 16 chains and 8,384 flip-flops, with the
+lengths below, where the chains not listed are as in the table above.
+Each new flip-flop adds one inversion to its chain.
+
+=====  =====  ======  ==========
+Chain  Clock  Length  Inverting
+=====  =====  ======  ==========
+4      clk    554     no
+5      clk    554     no
+8      clk    555     yes
+=====  =====  ======  ==========
+
 7. Estimates and open points
 ============================
 

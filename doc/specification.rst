@@ -1027,3 +1027,22 @@ cells_moved      0       Start cells are locked in every legalization
 cells_added      300     198 copied cells, and 102 for the repair
 nets_rerouted    1,210   806 nets routed after the patch, and 404
 ===============  ======  ===========================================
+
+11.5 Verification
+-----------------
+
+The ECO's bench is the released one with two changes in its patch. A
+run may name the folder of its cases (``+cases``), so that the bench of
+the patched copy reads the cases that the patched model wrote, and the
+run ``passthrough`` becomes ``narrow`` followed by ``passthrough``,
+since sign-off takes at most 12 runs. The case ``narrow`` toggles NARROW
+by commits across ten frames in mid-stream, drives each bound and its
+neighbours on every channel to which it applies, lets the swap fall 14
+cycles after the last base pixel of a frame whose last pixels hold
+full-scale samples, writes OUTPUT_RANGE under PENDING and under
+SWAP_HOLD, and resets the core alone and the AXI4-Lite side alone around
+the register. The cases ``commit`` and ``core_reset``, which sweep every
+word, and the model's unit tests are written again from the patched
+model. CI runs the patched model's tests and the ECO configuration's
+``lock``, ``design`` and ``bench`` checks. Its coverage and mutants run
+in ``make signoff``.

@@ -156,7 +156,15 @@ branches), ``mutants`` (100%, and 100% in control), ``crossings``,
 (50.6 mW). Hold was +5.7 ps at FF in both modes. The own checks on the
 same build passed for the scan flush (16 chains, 8,384 flip-flops, the
 axil_clk chain unchanged at 91), the layout (52.53% utilization, 9.84%
-SLVT), the floorplan and the four-state reset of the patched RTL.
+SLVT), the floorplan, the four-state reset of the patched RTL and the
+clock trees (``clk`` latest register 274.9 ps and skew 46.0 ps at SS,
+``axil_clk`` 268.1 ps and 10.9 ps, their mean difference +3.1, -4.0 and
+-8.6 ps at SS, TT and FF against 12 ps). The clock check reads the
+database's connections, so the four open leaf wires did not show there.
+The model check of the build's own views passed (worst 0.8 ps over 8,064
+arcs), once it read the ``[[allow]]`` entries from the included file
+that the configurations now share, and so did the abutment check at 50
+ps of skew. The released block's model check passed with the same fix.
 
 Fixes taken into the next build
 -------------------------------
@@ -178,8 +186,7 @@ synthesized netlist.
 Not checked
 -----------
 
-No build of commit 5ab29f2 has been routed and signed off. The clock
-tree, model and abutment checks were not run on the ECO's block, nor the
-whole-die deck. ``make signoff`` with the ECO in it has not run as one
+No build of commit 5ab29f2 has been routed and signed off. The whole-die
+deck was not run on the ECO's block. ``make signoff`` with the ECO in it has not run as one
 command, and the released block's whole sign-off run was not repeated
 after its configuration was split into a shared file.

@@ -132,6 +132,11 @@ def untimed_allowed(config_path):
     for entry in config.get("allow", []):
         if entry.get("what") in ("constant_output", "unread_input"):
             names.update(entry.get("names", []))
+
+    # Included files add their entries, as they do for sign-off
+    included = config.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        names.update(untimed_allowed(path))
     return names
 
 

@@ -82,11 +82,11 @@ the patch that it was made from.
 | Die | at most 23,533 um2, width / height 0.66 to 0.67 | 23,532 um2, 0.666 | 23,532 um2, 0.666 | sign-off, run 19; ECO run 22 |
 | Utilization | 52 +/- 2% | 52.46% | 52.53% | `make layout-check`, run 19; ECO run 22 |
 | SLVT share | <= 25% of cells | 9.80% | 9.84% | `make layout-check`, run 19; ECO run 22 |
-| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 271.5 ps (latest register), 45.0 ps | not run | `make clock-check`, run 19 |
-| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 267.7 ps, 10.6 ps | not run | `make clock-check`, run 19 |
-| `axil_clk` less `clk` mean insertion | specification, section 8.4 (12 ps) | +5.5 ps SS, -2.0 ps TT, -6.9 ps FF | not run | `make clock-check`, run 19 |
-| Liberty views against the block | every port arc within 10 ps | worst 0.8 ps over 8,064 arcs at SS, TT and FF | not run | `make model-check`, run 19 |
-| Four instances abutted | pins on their twins, pass-through met | met up to 69.1 ps of skew at FF; 50 ps allowed | not run | `make abutment-check`, run 19 |
+| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 271.5 ps (latest register), 45.0 ps | 274.9 ps, 46.0 ps | `make clock-check`, run 19; ECO run 22 |
+| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 267.7 ps, 10.6 ps | 268.1 ps, 10.9 ps | `make clock-check`, run 19; ECO run 22 |
+| `axil_clk` less `clk` mean insertion | specification, section 8.4 (12 ps) | +5.5 ps SS, -2.0 ps TT, -6.9 ps FF | +3.1 ps SS, -4.0 ps TT, -8.6 ps FF | `make clock-check`, run 19; ECO run 22 |
+| Liberty views against the block | every port arc within 10 ps | worst 0.8 ps over 8,064 arcs at SS, TT and FF | worst 0.8 ps over 8,064 arcs | `make model-check`, run 19; ECO run 22 |
+| Four instances abutted | pins on their twins, pass-through met | met up to 69.1 ps of skew at FF; 50 ps allowed | met at 50 ps of skew | `make abutment-check`, run 19; ECO run 22 |
 | Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | 0.82% (worst rail) | sign-off, run 19; ECO run 22 |
 | DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean (50 of 247 windows) | clean (50 of 247 windows) | sign-off, run 19; ECO run 22 |
 | DRC (the flow's deck over the whole die) | no rule that stock blocks keep | clean (54 windows with a 2 um halo) | not run | `make klayout-drc`, run 18 |
@@ -107,9 +107,9 @@ flip-flops, the five new ones on three `clk` chains (run 22).
 
 - ECO 1 is not signed off (run 22, `signoff/pending`). The next work is
   a build of commit 5ab29f2 through routing, its whole sign-off run, the
-  ECO's views committed in `views/eco1/`, the clock tree, model and
-  abutment checks on them, one `make signoff` with both configurations,
-  and `signoff run --release` on the ECO's.
+  ECO's views committed in `views/eco1/`, the own checks on that build,
+  one `make signoff` with both configurations, and `signoff run
+  --release` on the ECO's.
 - In run 22 the resizer stopped on four nets whose route guides missed a
   pin (RSZ-0074), all of them nets that the patch had routed again. The
   repair now leaves such a net and its driver out and carries on. Why the
