@@ -9,9 +9,10 @@ set ::clock_tree_built 1
 # ----------------------------------------------------------------------------
 # Session
 # ----------------------------------------------------------------------------
-# place: fill out, new cells legalized, the nets without wires routed.
-# func, shift: repair on the extraction with every start cell untouched,
-# then the same legalization and routing. fill: fill in the free sites.
+# place: fillers out, new cells legalized, the nets without wires routed.
+# func, shift: repair on the extraction, in which start cells keep their
+# places and outlines, then the same legalization and routing. fill: fill
+# in the free sites.
 # Each session that routes extracts its own result from the saved database.
 set step $::env(PATCH_STEP)
 switch $step {

@@ -200,7 +200,10 @@ gives the same final database (run 15 against run 12, run 19 against run
 machine of runs 01 to 19, 120 minutes of it to GDS (run 19), and 5 h 2
 min on the machine that replaced it, with other jobs beside it for part
 of the time (run 20). `make klayout-drc` took 81 minutes at four windows
-at a time (run 18). CI (`.ci/run`, which calls `make test`) passed in 14
+at a time (run 18). ECO 1's stages took 76 minutes on the new machine in
+run 22's third build, 35 of them in the place step and 33 in the `func`
+repair, most of each in detailed routing, and its whole sign-off run
+about 35 minutes. CI (`.ci/run`, which calls `make test`) passed in 14
 minutes on a clean clone of 7e14383 on the machine of runs 01 to 19,
 with an empty HOME and a bare environment (`env -i`), and in 25 minutes
 on a clean clone of 5643d7e on the new machine with nothing else
