@@ -207,5 +207,8 @@ about 35 minutes. CI (`.ci/run`, which calls `make test`) passed in 14
 minutes on a clean clone of 7e14383 on the machine of runs 01 to 19,
 with an empty HOME and a bare environment (`env -i`), and in 25 minutes
 on a clean clone of 5643d7e on the new machine with nothing else
-running. On the new machine it installed pytest from Debian's package,
-since pip refused the system's Python.
+running. With the ECO's three checks added it passed all 9 in 33 minutes
+on a clean clone of 7174144, with an empty HOME and `env -i`, beside a
+detailed route of the ECO (31 minutes on 86ca7fc, under the same load).
+On the new machine it installed pytest from Debian's package, since pip
+refused the system's Python.
