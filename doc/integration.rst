@@ -193,7 +193,7 @@ Ports                                     Clock         func (ps)    shift (ps) 
 ``pt_in``, ``pt_out``                     ``clk``       408          408           408.7 ps
 ``s_bl_*``, ``s_el_*``, both directions   ``clk``       420          420           396.7 ps
 ``m_px_*``, both directions               ``clk``       380          380           436.7 ps
-``rst_n``                                 ``clk``       420          420           366.7 ps
+``rst_n``                                 ``clk``       420          420           354.7 ps
 ``s_axil_*``, ``axil_rst_n``              ``axil_clk``  760          760           898.4 ps
 ``scan_in``                               ``clk``       420          1000          396.7 ps
 ``scan_out``                              ``clk``       380          1000          436.7 ps

@@ -129,10 +129,12 @@ presented together with any part of a write waits for the write's
 response to be taken.
 
 Each ready output is registered. Outside a reset it rises in the cycle
-after its valid is first seen, and it is high for one cycle per access. The response follows
-once the register file on ``clk`` has carried out the access, a few
-``axil_clk`` cycles later. A response is OKAY (0b00) or SLVERR (0b10),
-and a read answered with SLVERR returns 0.
+after its valid is first seen, and it is high for one cycle per access.
+A valid that waits behind another access is first seen at the
+``axil_clk`` edge after that access's response handshake. The register
+file on ``clk`` carries out the access, and the response shows one
+``axil_clk`` cycle after the last handshake of the access. A response is
+OKAY (0b00) or SLVERR (0b10), and a read answered with SLVERR returns 0.
 
 1.5 Pass-through and scan
 -------------------------
@@ -212,7 +214,8 @@ or lies in the curve window, or when a core reset begins while it is in
 flight. Every other access is answered with OKAY.
 
 A write to STATUS changes only MISMATCH, which a 1 in bit 8 clears. A
-nonzero write to COMMIT that is not refused replaces its bits and sets
+write to COMMIT is judged by bits [1:0] alone, so a write of 0x4 is a
+write of 0. A nonzero write to COMMIT that is not refused replaces its bits and sets
 STATUS.PENDING. A write of 0 to COMMIT withdraws a pending commit and
 clears STATUS.LAST_SWAP. A write of 0 with no commit pending changes
 nothing. A read of COMMIT returns the bits of a pending or sampled
@@ -449,9 +452,11 @@ Edges R, E, A and B are defined in section 1.2.
      - Dropped without a response. A write in flight at A may or may not
        have taken effect.
    * - Response already presented
-     - Kept until taken, with its value
+     - Kept until taken, with its value. A response first shown at edge R
+       carries SLVERR.
      - May be taken up to and including the ``axil_clk`` edge after A,
-       and is then dropped
+       and is then dropped. A response first shown at edge A counts as
+       presented.
    * - Registers
      - Every RW register, COMMIT and STATUS return to 0. A pending or
        sampled commit ends without a swap, and CURVE_BANK returns to 0.

@@ -199,7 +199,10 @@ edge after which its output shows ``m_px_tvalid`` high, with
 exceed 24. It holds for every pixel, each frame's first included, except
 a base pixel kept by a resynchronization (section 4.2), which waits for
 its residual. With residuals ahead and ``m_px_tready`` high, one pixel is
-accepted and one is delivered every cycle.
+accepted and one is delivered every cycle. A residual can be paired at
+the latest six ``clk`` cycles after its acceptance, so one pixel per
+cycle needs each residual accepted at least six cycles before its base
+pixel.
 
 Every port output comes from a register.
 
@@ -217,11 +220,19 @@ not sent on, STATUS.MISMATCH is set, and the aligner resynchronizes:
 * otherwise (``tuser`` equal, ``tlast`` different) both are discarded, and
   each stream up to its next element with ``tuser``.
 
-Pairing resumes with the two elements that carry ``tuser``.
-STATUS.MISMATCH is set by the compared pair only, not by the elements
-discarded after it, and a write of 1 that meets a new mismatch leaves it
-set. A discarded base pixel is accepted (``s_bl_tready`` high) and
-dropped, and it needs no credit. After a core reset both streams are in
+A discarded base pixel is accepted (``s_bl_tready`` high) and dropped,
+and it needs no credit. Pairing resumes with the two
+elements that carry ``tuser``. A lost ``tuser`` cannot be told from
+extra elements. The block then pairs each base frame with the residuals
+of the next frame (a residual's ``tuser`` lost) or of the previous one
+(a base pixel's), or stops taking base pixels while the residual source
+cannot run a frame ahead, until a core reset with both sources
+restarted at the same frame (section 3.2).
+
+STATUS.MISMATCH is set one ``clk`` cycle after the edge at which the
+pair is compared. It is set by the compared pair only, not by the
+elements discarded after it, and a write of 1 that meets a new mismatch
+leaves it set. After a core reset both streams are in
 resynchronization.
 
 4.3 Bank swap
@@ -793,13 +804,13 @@ Path                                               External      Inside
 =================================================  ============  ========
 ``clk`` register to ``clk`` register               --            816.7 ps
 ``axil_clk`` register to ``axil_clk`` register     --            1658.4 ps
-Between ``clk`` and ``axil_clk`` registers         --            786.7 ps
+Between ``clk`` and ``axil_clk`` registers         --            774.7 ps
 Stream input to register                           420 ps        396.7 ps
 Register to ``s_bl_tready``, ``s_el_tready``       420 ps        396.7 ps
 ``m_px_tready`` to register, register to ``m_px``  380 ps        436.7 ps
 ``pt_in`` to register, register to ``pt_out``      408 ps        408.7 ps
 ``rst_n`` to ``clk`` register                      420 ps        396.7 ps
-``rst_n`` to ``axil_clk`` register                 420 ps        366.7 ps
+``rst_n`` to ``axil_clk`` register                 420 ps        354.7 ps
 AXI4-Lite port to register, register to port       760 ps        898.4 ps
 =================================================  ============  ========
 

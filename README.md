@@ -43,10 +43,14 @@ design, bench and early checks. Its first full build (run 22, the
 patches of commit 6bb1d0d) passed 23 checks of the whole `signoff run`,
 `frozen` and the ECO's goals among them, and failed 7: setup at SS by
 66.3 ps behind the chroma clip, 4 clock leaf nets left open, which also
-failed `lvs` and `parasitics`, one register that `equiv` and `rtl` could
-not pair by name, and `rebuilt`, since no ECO views are committed. Commit
-5ab29f2 mends each cause in the RTL patch and the cone patch, and has
-not been built through routing yet. The misses stand in `signoff/pending`.
+failed `lvs` and `parasitics`, `equiv` and `rtl`, and `rebuilt`, since
+no ECO views are committed. `equiv` failed on one register that could
+not be paired by name (`tone_pixel[32]`). `rtl` found 43 registers
+differing, that one and 40 `chroma_code` registers whose mismatch was
+not traced. Commit 5ab29f2 mends the setup miss, the open leaves and the
+unpaired register in the RTL patch and the cone patch, changes nothing
+about the `chroma_code` registers, and has not been built through
+routing yet. The misses stand in `signoff/pending`.
 `make signoff` has not been run as one command with the ECO in it, and
 the ECO is not released. The released block's configuration now takes
 its modes, memories and ports from `signoff/cortona_hdrc.common.toml`,
