@@ -376,8 +376,12 @@ STATUS.CURVE_BANK did not name when the write was carried out.
 
 The aligner compares ``tuser`` and ``tlast`` of each base pixel with those
 of its residual (Cortona-HDRC HDR Composer and Tone Mapper, section 4.2).
-The outcome of each comparison is given below. A discarded base pixel is
-accepted and dropped, and needs no credit.
+The outcome of each comparison is given below. Each stream that
+resynchronizes after a mismatch discards its elements as they arrive,
+whatever the other stream does. A discarded base pixel is accepted and dropped, and
+needs no credit. The base pixel with ``tuser`` that ends the base
+stream's resynchronization waits until its residual is at the head of
+the skew FIFO.
 
 .. list-table::
    :header-rows: 1

@@ -183,7 +183,10 @@ than 512 are held, and may stay high for a few more. A base pixel is
 accepted on ``s_bl`` when the residual at the head of the FIFO is present,
 the output buffer has a free entry for the pair, no swap hold is in force
 and no reset is asserted. The pair then enters the pipeline, and the
-residual leaves the FIFO.
+residual leaves the FIFO. While the base stream resynchronizes after a
+mismatch (section 4.2), base pixels are accepted whether or not a
+residual is present, and no base pixel is accepted while one with
+``tuser`` waits for its residual.
 
 The pipeline never stalls. A pair is accepted only against a free entry
 of the output buffer, counted by a credit counter in the aligner, so
@@ -220,8 +223,11 @@ not sent on, STATUS.MISMATCH is set, and the aligner resynchronizes:
 * otherwise (``tuser`` equal, ``tlast`` different) both are discarded, and
   each stream up to its next element with ``tuser``.
 
-A discarded base pixel is accepted (``s_bl_tready`` high) and dropped,
-and it needs no credit. Pairing resumes with the two
+Each stream that resynchronizes after a mismatch discards its elements
+as they arrive, whatever the other stream does. A discarded base pixel is accepted
+(``s_bl_tready`` high) and dropped, and it needs no credit. The base
+pixel with ``tuser`` that ends a resynchronization waits until its
+residual is at the head of the FIFO. Pairing resumes with the two
 elements that carry ``tuser``. A lost ``tuser`` cannot be told from
 extra elements. The block then pairs each base frame with the residuals
 of the next frame (a residual's ``tuser`` lost) or of the previous one
@@ -233,7 +239,9 @@ STATUS.MISMATCH is set one ``clk`` cycle after the edge at which the
 pair is compared. It is set by the compared pair only, not by the
 elements discarded after it, and a write of 1 that meets a new mismatch
 leaves it set. After a core reset both streams are in
-resynchronization.
+resynchronization, and base pixels are taken only once the residual
+with ``tuser`` is at the head of the FIFO (Cortona-HDRC Interface,
+section 3.5).
 
 4.3 Bank swap
 -------------
@@ -953,9 +961,9 @@ Y       256          3760
 Cb, Cr  256          3840
 ======  ===========  ============
 
-Latency, throughput, ports, pins, the outline, the SRAMs, the clock
-structure and the modes are unchanged, and every limit of the block
-applies as before.
+The same patch mends two faults of release 1.2 (section 11.6). Latency,
+throughput, ports, pins, the outline, the SRAMs, the clock structure and
+the modes are unchanged, and every limit of the block applies as before.
 
 11.2 Pipeline
 -------------
@@ -1046,7 +1054,8 @@ The ECO's bench is the released one with two changes in its patch. A
 run may name the folder of its cases (``+cases``), so that the bench of
 the patched copy reads the cases that the patched model wrote, and the
 run ``passthrough`` becomes ``narrow`` followed by ``passthrough``,
-since sign-off takes at most 12 runs. The case ``narrow`` toggles NARROW
+since sign-off takes at most 12 runs. For the same reason the runs of
+section 11.6 follow ``skew`` and ``mismatch``. The case ``narrow`` toggles NARROW
 by commits across ten frames in mid-stream, drives each bound and its
 neighbours on every channel to which it applies, lets the swap fall 14
 cycles after the last base pixel of a frame whose last pixels hold
@@ -1054,6 +1063,51 @@ full-scale samples, writes OUTPUT_RANGE under PENDING and under
 SWAP_HOLD, and resets the core alone and the AXI4-Lite side alone around
 the register. The cases ``commit`` and ``core_reset``, which sweep every
 word, and the model's unit tests are written again from the patched
-model. CI runs the patched model's tests and the ECO configuration's
-``lock``, ``design`` and ``bench`` checks. Its coverage and mutants run
-in ``make signoff``.
+model. CI runs the patched model's tests, the ECO configuration's
+``lock``, ``design`` and ``bench`` checks, and the runs of section 11.6
+on the RTL of release 1.2, each of which must fail there. Its coverage
+and mutants run in ``make signoff``.
+
+11.6 Mends of release 1.2
+-------------------------
+
+The aligner of release 1.2 takes no base pixel during a resynchronization
+until the residual with ``tuser`` is at the head of the FIFO. After a
+mismatch with ``tuser`` equal and ``tlast`` different, a residual source
+that runs less than a frame ahead of the base layer then never delivers
+that residual, and the block stops until a core reset. The ECO's aligner
+keeps ``s_bl_tready`` free of the residual stream while the base stream
+resynchronizes after a mismatch, and keeps the base pixel with ``tuser``
+until its residual is at the head (section 4.2). After a core reset it
+waits for the residual with ``tuser`` as before.
+
+The request and acknowledge toggles between the AXI4-Lite slave and the
+register file have no reset in release 1.2. Each copy follows its toggle
+during either reset, which is enough in silicon, but in a four-state
+simulation toggle and copy both start unknown and the first access is
+never answered. The ECO clears the request toggles while either reset
+pin is low and the acknowledge toggles while either reset register is
+high. The copies still follow their toggles, so neither reset alone
+creates or repeats an access (section 3.2).
+
+The mends add about 20 cells and no flip-flop. Their tests are ECO
+runs of the bench and the ECO's four-state check, listed below.
+
+====================  ==========================================================
+Test                  Stimulus and checks
+====================  ==========================================================
+``resync_lockstep``   Frames of 6 x 3, residual i+1 presented only once base
+                      pixel i is taken, ``tlast`` flipped on residual 2. Pixels
+                      0 and 1 and every pixel of the next frame leave, MISMATCH
+                      is set and stays clear once cleared, and both streams
+                      drain.
+``resync_lead``       A frame of 100 x 12 with the residuals at most 512
+                      ahead and ``tlast`` flipped on residual 150, then a frame
+                      of 20 x 2, checked as above.
+Four-state check      A write and a read of CHROMA_GAIN after the power-up
+                      resets, after ``rst_n`` alone and after ``axil_rst_n``
+                      alone, in mid-traffic. Each response is OKAY, shows one
+                      ``axil_clk`` cycle after the last handshake and returns
+                      the value written, and every control output is known.
+====================  ==========================================================
+

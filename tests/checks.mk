@@ -6,7 +6,7 @@
 SIGNOFF_CONFIG := signoff/cortona_hdrc.toml
 CI_PLACED      := $(OUT)/3_3_scan_stitch.odb
 CI_CHECKS      := model-test bench-check reset-check place-check early-check floorplan-check \
-                  eco1-model-test eco1-bench-check eco1-early-check
+                  eco1-model-test eco1-bench-check eco1-early-check eco1-mend-fault
 
 .PHONY: test signoff $(CI_CHECKS) scan-flush layout-check
 

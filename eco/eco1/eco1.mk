@@ -11,20 +11,24 @@ ECO1_OUT     := build/cortona_hdrc_eco1
 ECO1_DESIGN  := build/eco1/cortona_hdrc_eco1.json
 ECO1_CONFIG  := signoff/cortona_hdrc_eco1.toml
 ECO1_PATCHES := $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/model.patch $(ECO1_DIR)/bench.patch
-ECO1_CASES   := narrow commit core_reset
+ECO1_RESYNC  := resync_lockstep resync_lead
+ECO1_CASES   := narrow commit core_reset $(ECO1_RESYNC)
+ECO1_FAULT   := build/eco1_mend_fault
 ECO1_FILES   := $(addprefix $(ECO1_SRC)/,$(DESIGN_FILES))
 RELEASED_SRC := $(DESIGN_FILES) $(wildcard rtl/macros/*.sv) tb/cortona_hdrc_tb.sv design.json \
-                $(wildcard model/*.py) $(wildcard tests/cases/*.hex)
+                $(wildcard model/*.py) $(wildcard tests/cases/*.hex) $(wildcard tests/reset_x/*) \
+                $(wildcard tests/models/*)
 
 .PHONY: eco1 eco1-src eco1-gds eco1-views eco1-views-commit eco1-signoff eco1-reset-check eco1-model-test \
-        eco1-bench-check eco1-early-check
+        eco1-bench-check eco1-early-check eco1-mend-fault
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
 # ----------------------------------------------------------------------------
-# The released RTL, model, bench and cases are copied, the patches applied,
-# and the cases that the change touches written again by the patched model.
-# The sign-off description names the copy's files from the project's root.
+# The released RTL, model, bench, cases and four-state check are copied, the
+# patches applied, and the cases that the change touches written again by
+# the patched model. The sign-off description names the copy's files from
+# the project's root.
 $(ECO1_SRC)/.stamp: $(ECO1_PATCHES) $(RELEASED_SRC) FORCE
 	@mkdir -p $(ECO1_SRC)
 	@python3 $(SCRIPTS)/stamp.py $@ --files $(ECO1_PATCHES) $(RELEASED_SRC)
@@ -32,7 +36,7 @@ $(ECO1_SRC)/.stamp: $(ECO1_PATCHES) $(RELEASED_SRC) FORCE
 $(ECO1_SRC)/.done: $(ECO1_SRC)/.stamp
 	rm -rf $(ECO1_SRC).tmp && mkdir -p $(ECO1_SRC).tmp/tests
 	cp -r rtl tb model design.json $(ECO1_SRC).tmp/
-	cp -r tests/cases $(ECO1_SRC).tmp/tests/
+	cp -r tests/cases tests/reset_x tests/models $(ECO1_SRC).tmp/tests/
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC).tmp < $$patch || exit 1; done
 	cd $(ECO1_SRC).tmp && for case in $(ECO1_CASES); do python3 model/make_cases.py $$case || exit 1; done
 	python3 $(ECO1_DIR)/design_json.py $(ECO1_SRC).tmp/design.json $(ECO1_SRC) > $(ECO1_DESIGN).tmp
@@ -142,8 +146,14 @@ eco1-views: eco1-gds
 eco1-views-commit: eco1-views
 	$(MAKE) --no-print-directory $(ECO1_OVERRIDES) views-commit
 
+# The copy's own four-state check runs on the copy, from the copy's root
 eco1-reset-check: $(ECO1_SRC)/.done
-	tests/reset_x/run.sh $(ECO1_SRC) build/reset_x_eco1
+	$(ECO1_SRC)/tests/reset_x/run.sh . $(abspath build/reset_x_eco1)
+
+# The resync runs of the bench and the four-state check, with the ECO's
+# bench and model on the released RTL, must each fail
+eco1-mend-fault:
+	eco/eco1/mend_fault.sh $(ECO1_FAULT) $(ECO1_RESYNC)
 
 eco1-model-test: $(ECO1_SRC)/.done
 	cd $(ECO1_SRC) && python3 -m pytest -q -p no:cacheprovider model

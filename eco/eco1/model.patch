@@ -74,7 +74,50 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
  
-@@ -365,7 +366,8 @@
+@@ -45,6 +46,7 @@
+ OP_RATE = 0x17
+ OP_EITHER = 0x18
+ OP_EITHER_END = 0x19
++OP_LEAD = 0x1A
+ OP_HEADER = 0xA5
+ MAGIC = 0x434F5254
+ 
+@@ -77,6 +79,7 @@
+         self.aligner = Aligner()
+         self.base_pos = self.residual_pos = 0
+         self.base_limit = self.residual_limit = 0
++        self.residual_lead = 0
+         self.swap_open = False
+         self.start_paired = -1
+         self.start_waited = -1
+@@ -113,8 +116,10 @@
+     def advance(self):
+         while True:
+             base = self.bases[self.base_pos] if self.base_pos < self.base_limit else None
+-            residual = (self.residuals[self.residual_pos]
+-                        if self.residual_pos < self.residual_limit else None)
++            offered = self.residual_pos < self.residual_limit
++            if self.residual_lead:
++                offered = offered and self.residual_pos < self.base_pos + self.residual_lead
++            residual = self.residuals[self.residual_pos] if offered else None
+             if residual is not None and residual & TUSER and self.regs.commit:
+                 self.regs.sample()
+                 self.regs.swap()
+@@ -148,6 +153,13 @@
+             self.release(RESIDUAL, residual_limit)
+         self.release(BASE, base_limit)
+ 
++    def lead(self, count):
++        """Keeps the residual source at most count elements ahead of the base
++        layer, or lets it run free with 0."""
++        self.emit(OP_LEAD, 0, count)
++        self.residual_lead = count
++        self.advance()
++
+     def wait(self, which, count):
+         self.emit(OP_WAIT, which, count)
+ 
+@@ -365,7 +377,8 @@
  
  
  def empty_image():
@@ -84,7 +127,72 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  
  def set_luma(image, p, coef):
-@@ -1302,8 +1304,272 @@
+@@ -710,7 +723,7 @@
+     case.read(STATUS)
+     case.write(STATUS, STATUS_MISMATCH)
+     case.read(STATUS)
+-    # base discards start once the residual stream has found its tuser
++    # base discards run free of the residual stream
+     case.release_frames(next_base, next_residual + 1)
+     case.wait(BASE, next_base)
+     case.wait(RESIDUAL, next_residual + 1)
+@@ -776,6 +789,55 @@
+     case.end()
+ 
+ 
++def lead_resync(name, seed, lead, frames, flipped, clear_at):
++    """A tlast mismatch in the first of two frames, with the residual source
++    at most lead elements ahead of the base layer. The base stream has to
++    discard on its own, since the residual with tuser comes only once enough
++    base pixels have been taken. MISMATCH is cleared in the middle of the
++    discards and must stay clear."""
++    case = Case(name, seed, 10000)
++    rng = case.rng
++    case.emit(OP_FIGURES, 2)
++    case.write_config(mild_config(rng))
++    case.write_curve(tone_curve(rng))
++    case.commit(3)
++    case.lead(lead)
++    starts = [case.frame(lines, width, picture(rng, "random"), residual_codes(rng, "random"))
++              for width, lines in frames]
++    case.residuals[starts[0][1] + flipped] ^= TLAST
++
++    # pairs up to the flipped residual, then base discards alone
++    case.release(RESIDUAL, len(case.residuals))
++    case.release(BASE, clear_at)
++    assert len(case.expected) == flipped and case.regs.mismatch
++    case.wait(BASE, clear_at)
++    case.idle(8)
++    case.read(STATUS)
++    case.write(STATUS, STATUS_MISMATCH)
++    case.read(STATUS)
++
++    # both streams drained, the second frame whole
++    case.release(BASE, len(case.bases))
++    case.wait(BASE, len(case.bases))
++    case.wait(RESIDUAL, len(case.residuals))
++    case.settle()
++    assert [index for index, _ in case.expected] == (list(range(flipped))
++                                                      + list(range(starts[1][0], len(case.bases))))
++    case.emit(OP_COUNT, BASE, len(case.bases))
++    case.emit(OP_COUNT, RESIDUAL, len(case.residuals))
++    case.emit(OP_COUNT, OUTPUT, len(case.expected))
++    case.read(STATUS)
++    case.end()
++
++
++def resync_lockstep():
++    lead_resync("resync_lockstep", 24, 1, [(6, 3), (6, 3)], 2, 10)
++
++
++def resync_lead():
++    lead_resync("resync_lead", 25, 512, [(100, 12), (20, 2)], 150, 400)
++
++
+ def passthrough():
+     case = Case("passthrough", 16)
+     case.emit(OP_PASS, 0, 1500)
+@@ -1302,8 +1364,272 @@
      case.end()
  
  
@@ -354,7 +462,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +
  SCENARIOS = [workload, backtoback, stalls, skew, mismatch, passthrough, arith, commit, race,
 -             core_reset, axil_reset, curve_reset]
-+             core_reset, axil_reset, curve_reset, narrow]
++             core_reset, axil_reset, curve_reset, narrow, resync_lockstep, resync_lead]
  
  
  def main(names):
@@ -470,3 +578,21 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  def test_pending_commit_refuses_and_withdraws():
      regs = RegisterFile()
      assert regs.write(0x008, 1) == OKAY
+@@ -437,6 +503,17 @@
+     assert align(bases, residuals) == ([(0, 0), (4, 3), (5, 4)], 1)
+ 
+ 
++def test_last_differs_discards_bases_with_no_residual():
++    aligner = Aligner()
++    assert aligner.step(TUSER, TUSER) == (True, True, True, False)
++    assert aligner.step(1, TLAST | 1) == (True, True, False, True)
++    for word in (2, TLAST | 3):
++        assert aligner.step(word, None) == (True, False, False, False)
++    assert aligner.step(TUSER | 4, None) == (False, False, False, False)
++    assert aligner.step(TUSER | 4, 2) == (False, True, False, False)
++    assert aligner.step(TUSER | 4, TUSER | 4) == (True, True, True, False)
++
++
+ def test_resynchronization_after_reset():
+     aligner = Aligner()
+     assert aligner.step(5, None) == (True, False, False, False)

@@ -1,3 +1,48 @@
+diff -ruN a/rtl/cortona_axil_slave.sv b/rtl/cortona_axil_slave.sv
+--- a/rtl/cortona_axil_slave.sv
++++ b/rtl/cortona_axil_slave.sv
+@@ -175,8 +175,6 @@
+   // Request and response data
+   // ==========================================================================
+ 
+-  // The request toggles carry no reset, because the register file's copies
+-  // follow them while either reset is asserted.
+   always_ff @(posedge axil_clk) begin
+     if (address_handshake) begin
+       wr_addr <= s_axil_awaddr[11:2];
+@@ -185,12 +183,27 @@
+       wr_data      <= s_axil_wdata;
+       wr_strb_full <= &s_axil_wstrb;
+     end
+-    if (write_launch) begin
+-      wr_req_toggle <= ~wr_req_toggle;
+-    end
+     if (read_handshake) begin
+-      rd_addr       <= s_axil_araddr[11:2];
+-      rd_req_toggle <= ~rd_req_toggle;
++      rd_addr <= s_axil_araddr[11:2];
++    end
++  end
++
++  // The request toggles clear from the reset pins, one axil_clk edge before
++  // the reset registers act. The register file's copies follow them on every
++  // clk edge, so each copy holds 0 when a reset ends, even a reset of one
++  // axil_clk cycle. A request launched on the edge that samples a reset is
++  // dropped, which the register file's mask would do anyway.
++  always_ff @(posedge axil_clk) begin
++    if (!ready_allowed) begin
++      wr_req_toggle <= 1'b0;
++      rd_req_toggle <= 1'b0;
++    end else begin
++      if (write_launch) begin
++        wr_req_toggle <= ~wr_req_toggle;
++      end
++      if (read_handshake) begin
++        rd_req_toggle <= ~rd_req_toggle;
++      end
+     end
+   end
+ 
 diff -ruN a/rtl/cortona_hdrc.sv b/rtl/cortona_hdrc.sv
 --- a/rtl/cortona_hdrc.sv
 +++ b/rtl/cortona_hdrc.sv
@@ -117,7 +162,7 @@ diff -ruN a/rtl/cortona_register_file.sv b/rtl/cortona_register_file.sv
        default:     ;
      endcase
    end
-@@ -398,7 +428,8 @@
+@@ -398,23 +428,39 @@
    assign read_refused = ~(|slot_read_hit)
                        & (rd_addr != WORD_ID)
                        & (rd_addr != WORD_STATUS)
@@ -127,6 +172,97 @@ diff -ruN a/rtl/cortona_register_file.sv b/rtl/cortona_register_file.sv
  
    // ==========================================================================
    // Responses
+   // ==========================================================================
+ 
+-  // The acknowledge toggles carry no reset, because the slave's copies
+-  // follow them while either reset is asserted.
+   always_ff @(posedge clk) begin
+     if (write_run) begin
+-      wr_ack_toggle <= ~wr_ack_toggle;
+-      wr_error      <= write_refused;
++      wr_error <= write_refused;
+     end
+     if (read_run) begin
+-      rd_ack_toggle <= ~rd_ack_toggle;
+-      rd_data       <= read_value;
+-      rd_error      <= read_refused;
++      rd_data  <= read_value;
++      rd_error <= read_refused;
++    end
++  end
++
++  // The acknowledge toggles clear on every clk edge of either reset, and the
++  // slave's copies follow them to 0 before the reset ends. An acknowledge
++  // that the slave sees only because of the clear falls on an axil_clk edge
++  // at which a reset register is high, where the slave answers or drops the
++  // access without it.
++  always_ff @(posedge clk) begin
++    if (core_reset | axil_reset) begin
++      wr_ack_toggle <= 1'b0;
++      rd_ack_toggle <= 1'b0;
++    end else begin
++      if (write_run) begin
++        wr_ack_toggle <= ~wr_ack_toggle;
++      end
++      if (read_run) begin
++        rd_ack_toggle <= ~rd_ack_toggle;
++      end
+     end
+   end
+ 
+diff -ruN a/rtl/cortona_stream_align.sv b/rtl/cortona_stream_align.sv
+--- a/rtl/cortona_stream_align.sv
++++ b/rtl/cortona_stream_align.sv
+@@ -93,7 +93,7 @@
+     logic  live_send, live_keep, live_base_drop, live_both_drop;
+     logic  sync_user, sync_pair, sync_send, sync_drop, sync_keep;
+     logic  kept_try, kept_send, kept_drop, residual_skip;
+-    logic  head_valid_next, head_user_next;
++    logic  head_valid_next, head_user_next, residual_next;
+     step_t result;
+ 
+     transfer   = base_valid && ready_q;
+@@ -106,14 +106,14 @@
+     live_base_drop = transfer && !base_sync_q && !base_user && head_user;
+     live_both_drop = transfer && !base_sync_q && user_equal && !last_equal;
+ 
+-    // Base stream in resynchronization. Ready waits for the tuser residual,
+-    // so the first tuser pixel pairs at once, or is kept while no credit is
+-    // free.
++    // Base stream in resynchronization. The first tuser pixel pairs at once
++    // when its residual waits at the head and a credit is free, and is kept
++    // otherwise.
+     sync_user = transfer && base_sync_q && base_user;
+-    sync_pair = sync_user && credit;
++    sync_pair = sync_user && partner && credit;
+     sync_send = sync_pair && last_equal;
+     sync_drop = sync_pair && !last_equal;
+-    sync_keep = sync_user && !credit;
++    sync_keep = sync_user && !sync_pair;
+ 
+     // Kept base pixel meeting its tuser residual
+     kept_try  = kept_q && partner && credit && !hold_q && !commit_pending;
+@@ -153,10 +153,18 @@
+     // base pixel needs no credit.
+     head_valid_next = result.pop ? next_valid : head_valid;
+     head_user_next  = result.pop ? next_user : head_user;
++    residual_next   = head_valid_next && !result.residual_sync;
++
++    // Ready of a base stream in resynchronization stays high after a
++    // mismatch, so the stream discards its pixels as they arrive, whatever
++    // the residual stream does. A kept pixel held ready low, so its drop
++    // raises it. After a core reset, which clears ready, the stream waits
++    // for the tuser residual at the head, so that the frame's first pixel
++    // pairs at once.
+     result.ready    = !result.kept && !hold_next
+                    && !(commit_pending && head_valid_next && head_user_next)
+-                   && head_valid_next && !result.residual_sync
+-                   && (result.base_sync || result.credits != '0);
++                   && (result.base_sync ? (ready_q || kept_drop || residual_next)
++                                        : (residual_next && result.credits != '0));
+     return result;
+   endfunction
+ 
 diff -ruN a/rtl/cortona_tone_mapper.sv b/rtl/cortona_tone_mapper.sv
 --- a/rtl/cortona_tone_mapper.sv
 +++ b/rtl/cortona_tone_mapper.sv
