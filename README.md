@@ -51,6 +51,15 @@ not traced. Commit 5ab29f2 mends the setup miss, the open leaves and the
 unpaired register in the RTL patch and the cone patch, changes nothing
 about the `chroma_code` registers, and has not been built through
 routing yet. The misses stand in `signoff/pending`.
+
+Release 1.2 has two faults (specification, section 11.6). After a
+mismatch with `tlast` alone different, a residual source running less
+than a frame ahead stops the block until a core reset, and in a
+four-state simulation the first register access is never answered. The
+ECO's patch mends both (commit 8ba1124), and the ECO's bench and
+four-state check hold tests that fail on the released RTL (`make
+eco1-mend-fault`, in CI) and pass on the patched copy. The patch with the
+mends has not yet been built through routing.
 `make signoff` has not been run as one command with the ECO in it, and
 the ECO is not released. The released block's configuration now takes
 its modes, memories and ports from `signoff/cortona_hdrc.common.toml`,
@@ -110,7 +119,7 @@ flip-flops, the five new ones on three `clk` chains (run 22).
 ## Open items
 
 - ECO 1 is not signed off (run 22, `signoff/pending`). The next work is
-  a build of commit 5ab29f2 through routing, its whole sign-off run, the
+  a build of commit 8ba1124's patches through routing, its whole sign-off run, the
   ECO's views committed in `views/eco1/`, the own checks on that build,
   one `make signoff` with both configurations, and `signoff run
   --release` on the ECO's.
