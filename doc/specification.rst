@@ -1008,6 +1008,17 @@ and the copy stops at every net whose words equal those of a net of the
 released netlist, since that net still stands in the routed block under
 its synthesized name. Gates that then drive nothing are removed.
 
+A changed signal with many loads, such as the skew FIFO's pop, changes
+every register that it feeds, and copying their cones would replace most
+of the logic around it. Before the copy, the patch therefore looks for
+released nets with two loads or more whose words equal those of a new
+net on every pattern where no endpoint changed. It tries them from the
+inputs outwards and takes one only if fewer endpoints then differ and
+none that was equal begins to differ. Such a net keeps its loads and is
+driven by a copy of the new net's gate, and its old driver is removed
+with whatever of its cone nothing else loads. Synthesis splits a signal
+with many loads into several nets, and each of them is driven again.
+
 The new cells start at the mean place of the cells that they join and are
 legalized with every start cell locked. Each new flip-flop hangs on the
 clock leaf of the nearest ungated ``clk`` flip-flop and is stitched into
@@ -1024,15 +1035,16 @@ extracted and streamed out, and the views are written from it.
 11.4 Targets
 ------------
 
-The patch of run 23 finds 30 changed endpoints and the five new
-flip-flops. The endpoints are 27 bits of the clipped samples (9 of Y in
-register 17 and 9 of each chroma channel in register 18), bit 0 of the
-read data, the read error and the write error. Their copied cones hold
-198 cells, of which 62 form the write refusal and 41 the read data, and
-164 nets of the released netlist are reused. The copy removes 110
-released gates. The 361 start nets whose pins changed and 247 more that
-run over new cells lose their wires, so 806 nets are routed after the
-patch.
+The patch of run 23 drives 3 released nets again (the pop) and finds 102
+changed endpoints and the five new flip-flops. The endpoints are 27 bits
+of the clipped samples (9 of Y in register 17 and 9 of each chroma
+channel in register 18), 53 registers of the skew FIFO's head and queue
+that still differ behind the pop, 15 aligner registers, the four toggles,
+and bit 0 of the read data, the read error and the write error. Their copied cones and the new drivers hold
+516 cells, and 389 nets of the released netlist are reused. The copy
+removes 372 released gates. Without the new drivers the patch found 249
+changed endpoints and copied 1,034 cells. After the patch 1,659 nets
+have no wires and are routed.
 
 The ECO's own targets stand as goals in its sign-off configuration. The
 ceilings allow half again of the copied cells and of the routed nets for
@@ -1043,8 +1055,8 @@ the repair, which in run 22 added 20 cells to 240 and 223 rerouted nets to
 Figure           Bound   Derivation
 ===============  ======  ===========================================
 cells_moved      0       Start cells are locked in every legalization
-cells_added      300     198 copied cells, and 102 for the repair
-nets_rerouted    1,210   806 nets routed after the patch, and 404
+cells_added      774     516 copied cells, and 258 for the repair
+nets_rerouted    2,490   1,659 nets routed after the patch, and 831
 ===============  ======  ===========================================
 
 11.5 Verification

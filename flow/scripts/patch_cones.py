@@ -150,9 +150,9 @@ def leaf_word(key):
     return random.Random(seed).getrandbits(patterns)
 
 
-def simulate(ports, cells):
+def simulate(ports, cells, overrides=None):
     driven = drivers(ports, cells)
-    values = {}
+    values = dict(overrides or {})
 
     def net_value(net):
         if net in values:
@@ -207,7 +207,7 @@ old_ports, old_cells = read_netlist(old_netlist)
 new_ports, new_cells = read_netlist(new_netlist)
 name_anonymous(old_cells)
 name_anonymous(new_cells)
-old_signatures, _, old_values = simulate(old_ports, old_cells)
+old_signatures, old_driven, old_values = simulate(old_ports, old_cells)
 new_signatures, new_driven, new_values = simulate(new_ports, new_cells)
 
 old_registers = {base_name(n) for n, (m, _) in old_cells.items() if is_boundary(m)}
@@ -215,19 +215,99 @@ new_registers = {base_name(n) for n, (m, _) in new_cells.items() if is_boundary(
 if old_registers - new_registers:
     sys.exit(f"patch_cones: cells gone from the new netlist: {sorted(old_registers - new_registers)[:10]}")
 added_registers = sorted(new_registers - old_registers)
-changed = sorted(key for key, value in new_signatures.items()
-                 if old_signatures.get(key) != value and key[0] not in added_registers)
-for key in changed:
-    if key[1] == "CLK" or key[1] == "clk":
-        sys.exit(f"patch_cones: the clock of {key[0]} changed, which this ECO does not handle")
 
-print(f"patch_cones: {len(added_registers)} new registers, {len(changed)} changed endpoints")
-if os.environ.get("PATCH_DEBUG"):
-    import collections
-    groups = collections.Counter(re.sub(r"\[\d+\]", "[]", f"{a}/{b}") for a, b in changed)
-    for group, count in groups.most_common(60):
-        print(f"  {count:5d} {group}")
-    sys.exit(1)
+
+def db_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def changed_endpoints(signatures):
+    return sorted(key for key, value in new_signatures.items()
+                  if signatures.get(key) != value and key[0] not in added_registers)
+
+
+changed = changed_endpoints(old_signatures)
+
+# ----------------------------------------------------------------------------
+# Released nets driven again
+# ----------------------------------------------------------------------------
+# A changed signal with many loads, such as the FIFO's pop, changes every
+# register that it feeds, and copying each of their cones would replace
+# most of the logic around it. Such a signal is found as a released net
+# whose words equal those of a new net on every pattern where no endpoint
+# changed. The new net's gate then drives the released net, which keeps
+# its loads and wires, and only endpoints that still differ are copied.
+# Only nets with many loads are tried, from the inputs outwards, and one
+# is taken only if it leaves fewer endpoints changed and changes none that
+# was equal.
+def combinational_nets(driven, cells):
+    return [net for net, source in driven.items()
+            if source[0] != "PORT" and not is_boundary(cells[source[0]][0])]
+
+
+def net_level(driven, cells, levels):
+    def level(net):
+        if net in levels:
+            return levels[net]
+        levels[net] = 0
+        source = driven.get(net)
+        if source is None or source[0] == "PORT" or is_boundary(cells[source[0]][0]):
+            return 0
+        master, connections = cells[source[0]]
+        levels[net] = 1 + max([level(n) for p, n in connections.items()
+                               if direction(master, p) != "OUTPUT"] + [0])
+        return levels[net]
+    return level
+
+
+differing = 0
+for key in changed:
+    differing |= old_signatures.get(key, 0) ^ new_signatures[key]
+agreeing = mask & ~differing
+redriven = []
+released_words = set(old_values.values())
+
+fanout = {}
+for name, (master, connections) in old_cells.items():
+    for pin, net in connections.items():
+        if direction(master, pin) != "OUTPUT":
+            fanout[net] = fanout.get(net, 0) + 1
+redrive_loads = int(os.environ.get("PATCH_REDRIVE_LOADS", "2"))
+
+# Synthesis duplicates a signal with many loads into several nets of a few
+# loads each, so every released net with the same words is driven again.
+if changed and bin(agreeing).count("1") >= 1024:
+    by_key = {}
+    for net in combinational_nets(old_driven, old_cells):
+        if fanout.get(net, 0) < redrive_loads:
+            continue
+        key = old_values[net] & agreeing
+        if key not in (0, agreeing) and block.findNet(db_name(net)) is not None:
+            by_key.setdefault(key, []).append(net)
+    candidates = {}
+    levels = {}
+    level = net_level(new_driven, new_cells, levels)
+    for net in combinational_nets(new_driven, new_cells):
+        if new_values[net] in released_words:
+            continue
+        key = new_values[net] & agreeing
+        if key in by_key:
+            candidates[key] = min(candidates.get(key, (level(net), net)), (level(net), net))
+    overrides = {}
+    for (_, net), key in sorted((value, key) for key, value in candidates.items()):
+        partners = [partner for partner in by_key[key]
+                    if partner not in overrides and old_values[partner] != new_values[net]]
+        if not partners:
+            continue
+        trial = dict(overrides)
+        trial.update((partner, new_values[net]) for partner in partners)
+        signatures, _, values = simulate(old_ports, old_cells, trial)
+        still = changed_endpoints(signatures)
+        if len(still) < len(changed) and set(still) <= set(changed):
+            overrides = trial
+            old_signatures, old_values = signatures, values
+            changed = still
+            redriven.extend((partner, net) for partner in partners)
 
 # ----------------------------------------------------------------------------
 # Database objects by RTL name
@@ -265,8 +345,6 @@ def centre(inst):
 # ($_SDFF_PP0_, $_SDFF_PP1_ and so on). A register whose kind changed keeps
 # its place but takes the new netlist's name, so that the equivalence
 # check pairs it.
-def db_name(name):
-    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 renamed = {}
@@ -338,21 +416,28 @@ def db_net(net):
         elif released_net(net) is not None:
             result = released_net(net)
         else:
-            counter[0] += 1
-            inst = odb.dbInst.create(block, db.findMaster(master), f"{prefix}cell_{counter[0]}")
-            created.append(inst)
-            result = None
-            for p, n in connections.items():
-                if direction(master, p) == "OUTPUT":
-                    net_object = new_net()
-                    inst.findITerm(p).connect(net_object)
-                    net_map[n] = net_object
-                    if n == net:
-                        result = net_object
-            for p, n in connections.items():
-                if direction(master, p) != "OUTPUT":
-                    inst.findITerm(p).connect(db_net(n))
+            result = copy_cell(net)
     net_map[net] = result
+    return result
+
+
+def copy_cell(net):
+    name, _ = new_driven[net]
+    master, connections = new_cells[name]
+    counter[0] += 1
+    inst = odb.dbInst.create(block, db.findMaster(master), f"{prefix}cell_{counter[0]}")
+    created.append(inst)
+    result = None
+    for p, n in connections.items():
+        if direction(master, p) == "OUTPUT":
+            net_object = new_net()
+            inst.findITerm(p).connect(net_object)
+            net_map[n] = net_object
+            if n == net:
+                result = net_object
+    for p, n in connections.items():
+        if direction(master, p) != "OUTPUT":
+            inst.findITerm(p).connect(db_net(n))
     return result
 
 
@@ -368,10 +453,27 @@ def connect_endpoint(inst, pin, net):
     if old is not None:
         iterm.disconnect()
         touched.add(old.getName())
-        removed_loads.append(old)
+        removed_loads.append(old.getName())
     iterm.connect(db_net(net))
     cone_cells[f"{inst.getName()}/{pin}"] = len(created) - before
 
+
+# Each released net driven again loses its old driver, which the sweep
+# below removes with its cone where nothing else loads it
+for partner, net in redriven:
+    target = block.findNet(db_name(partner))
+    driver = next(iterm for iterm in target.getITerms() if iterm.getIoType() == "OUTPUT")
+    spare = new_net()
+    driver.disconnect()
+    driver.connect(spare)
+    removed_loads.append(spare.getName())
+    built = copy_cell(net)
+    for iterm in list(built.getITerms()):
+        iterm.disconnect()
+        iterm.connect(target)
+    odb.dbNet.destroy(built)
+    net_map[net] = target
+    touched.add(target.getName())
 
 for key in changed:
     name, pin = key
@@ -401,11 +503,13 @@ def has_load(net):
     return any(iterm.getIoType() != "OUTPUT" for iterm in net.getITerms())
 
 
+# Nets are held by name, since one can be queued again after its
+# destruction, and a destroyed object must not be touched.
 removed = []
 pending = list(removed_loads)
 while pending:
-    net = pending.pop()
-    if has_load(net):
+    net = block.findNet(pending.pop())
+    if net is None or has_load(net):
         continue
     for iterm in list(net.getITerms()):
         inst = iterm.getInst()
@@ -422,7 +526,7 @@ while pending:
         odb.dbInst.destroy(inst)
         for input_net in inputs:
             touched.add(input_net.getName())
-            pending.append(input_net)
+            pending.append(input_net.getName())
     if net.getITermCount() == 0 and net.getBTermCount() == 0:
         touched.discard(net.getName())
         odb.dbNet.destroy(net)
@@ -568,6 +672,7 @@ report = {
     "cells_renamed": renamed,
     "clock_sinks": sinks,
     "stitches": stitches,
+    "nets_redriven": dict(redriven),
     "nets_rewired": sorted(touched),
     "nets_reused": sorted(reused),
 }
