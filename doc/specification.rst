@@ -1029,7 +1029,10 @@ clock tree's non-default rule taken off the nets that keep theirs, as in
 the block's own ECO. The repair on the extraction at SS and FF, in
 ``func`` and then in ``shift``, may size and buffer, but it clones,
 removes and swaps the pins of no cell, and a start cell keeps its master
-unless the new one has the same outline. The block is then filled,
+unless the new one has the same outline. In ``func`` a first setup pass
+leaves the start cells untouched and may also swap pins, clone gates and
+remove buffers among the new cells, which until then have the drive
+strengths and pin order of synthesis. The block is then filled,
 extracted and streamed out, and the views are written from it.
 
 11.4 Targets

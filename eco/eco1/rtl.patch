@@ -218,7 +218,7 @@ diff -ruN a/rtl/cortona_stream_align.sv b/rtl/cortona_stream_align.sv
      logic  sync_user, sync_pair, sync_send, sync_drop, sync_keep;
      logic  kept_try, kept_send, kept_drop, residual_skip;
 -    logic  head_valid_next, head_user_next;
-+    logic  head_valid_next, head_user_next, residual_next;
++    logic  head_valid_next, head_user_next, residual_next, credit_next;
      step_t result;
  
      transfer   = base_valid && ready_q;
@@ -242,11 +242,18 @@ diff -ruN a/rtl/cortona_stream_align.sv b/rtl/cortona_stream_align.sv
  
      // Kept base pixel meeting its tuser residual
      kept_try  = kept_q && partner && credit && !hold_q && !commit_pending;
-@@ -153,10 +153,18 @@
+@@ -153,10 +153,25 @@
      // base pixel needs no credit.
      head_valid_next = result.pop ? next_valid : head_valid;
      head_user_next  = result.pop ? next_user : head_user;
 +    residual_next   = head_valid_next && !result.residual_sync;
++
++    // A credit is left after this cycle unless the count reaches zero. That
++    // is decided from the count's values next to zero, so that the send,
++    // which comes late, only selects, and waits for no adder.
++    credit_next = !((credits_q == '0 && result.send == credit_return)
++                 || (credits_q == CREDIT_BITS'(1) && result.send && !credit_return)
++                 || (&credits_q && !result.send && credit_return));
 +
 +    // Ready of a base stream in resynchronization stays high after a
 +    // mismatch, so the stream discards its pixels as they arrive, whatever
@@ -259,7 +266,7 @@ diff -ruN a/rtl/cortona_stream_align.sv b/rtl/cortona_stream_align.sv
 -                   && head_valid_next && !result.residual_sync
 -                   && (result.base_sync || result.credits != '0);
 +                   && (result.base_sync ? (ready_q || kept_drop || residual_next)
-+                                        : (residual_next && result.credits != '0));
++                                        : (residual_next && credit_next));
      return result;
    endfunction
  

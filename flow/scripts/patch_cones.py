@@ -504,7 +504,8 @@ def has_load(net):
 
 
 # Nets are held by name, since one can be queued again after its
-# destruction, and a destroyed object must not be touched.
+# destruction, and a destroyed object must not be touched. A new cell can
+# be swept too, where it drives a released net whose loads all went.
 removed = []
 pending = list(removed_loads)
 while pending:
@@ -521,6 +522,8 @@ while pending:
         inputs = [i.getNet() for i in inst.getITerms() if i.getIoType() == "INPUT" and i.getNet() is not None]
         if inst.getName() in start_names:
             removed.append(inst.getName())
+        else:
+            created[:] = [cell for cell in created if cell.getName() != inst.getName()]
         for output in outputs:
             touched.add(output.getNet().getName())
         odb.dbInst.destroy(inst)
