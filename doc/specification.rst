@@ -1027,12 +1027,13 @@ Start nets whose pins changed, or whose wires on M1 and M2 run over a new
 cell, lose their wires. Only nets without wires are routed, with the
 clock tree's non-default rule taken off the nets that keep theirs, as in
 the block's own ECO. The repair on the extraction at SS and FF, in
-``func`` and then in ``shift``, may size and buffer, but it clones,
-removes and swaps the pins of no cell, and a start cell keeps its master
-unless the new one has the same outline. In ``func`` a first setup pass
-leaves the start cells untouched and may also swap pins, clone gates and
-remove buffers among the new cells, which until then have the drive
-strengths and pin order of synthesis. The block is then filled,
+``func`` and then in ``shift``, may size, buffer and exchange threshold
+flavours, and removes no cell. In ``func`` a first setup pass may also
+swap like pins and clone gates; the second, with hold, does neither. A
+start cell that the repair gives a wider outline keeps it only where the
+new outline, from the same origin, stays in the core and overlaps no
+other start cell or macro, so no start cell moves; new cells in its way
+are legalized again. The block is then filled,
 extracted and streamed out, and the views are written from it.
 
 11.4 Targets

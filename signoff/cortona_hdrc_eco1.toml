@@ -18,7 +18,8 @@ gds   = "$out/6_final.gds"
 # The released routed block is the start. The patch removes the gates of
 # the cones that it replaces, renames the registers whose inferred kind
 # changed (reports/5_1_patch.json of the ECO's build lists both), and each
-# new flip-flop is a new sink of the clk tree.
+# new flip-flop is a new sink of the clk tree. The except list is written
+# from that report by eco/eco1/frozen_except.py.
 [frozen]
 start  = "$released/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -34,6 +35,7 @@ except = [
   "_057641_",
   "_097394_",
   "_097395_",
+  "_097396_",
   "_097399_",
   "_097400_",
   "_097401_",
@@ -73,14 +75,10 @@ except = [
   "_098271_",
   "_098308_",
   "_098309_",
-  "_098344_",
-  "_098345_",
-  "_098346_",
   "_098347_",
   "_098348_",
   "_098353_",
   "_098354_",
-  "_098399_",
   "_098400_",
   "_098401_",
   "_098454_",
@@ -141,6 +139,7 @@ except = [
   "_098609_",
   "_098613_",
   "_098614_",
+  "_100948_",
   "_100949_",
   "_100951_",
   "_100953_",
@@ -152,6 +151,10 @@ except = [
   "_100965_",
   "_100966_",
   "_100968_",
+  "_103602_",
+  "_103603_",
+  "_103604_",
+  "_103605_",
   "_103609_",
   "_103610_",
   "_103611_",
@@ -174,10 +177,26 @@ except = [
   "_103631_",
   "_103632_",
   "_103634_",
+  "_103640_",
+  "_103641_",
+  "_103642_",
+  "_103650_",
+  "_103651_",
+  "_103652_",
   "_103653_",
   "_103654_",
   "_103655_",
   "_103657_",
+  "_103659_",
+  "_103660_",
+  "_103661_",
+  "_103662_",
+  "_103663_",
+  "_103664_",
+  "_103665_",
+  "_103666_",
+  "_103667_",
+  "_103668_",
   "_103669_",
   "_103670_",
   "_103671_",
@@ -194,11 +213,18 @@ except = [
   "_103682_",
   "_103683_",
   "_103684_",
+  "_103685_",
+  "_103686_",
   "_103687_",
   "_103688_",
   "_103689_",
   "_103690_",
   "_103691_",
+  "_103693_",
+  "_103694_",
+  "_103695_",
+  "_103696_",
+  "_103697_",
   "_103698_",
   "_103699_",
   "_103701_",
@@ -206,6 +232,8 @@ except = [
   "_103703_",
   "_103704_",
   "_103705_",
+  "_103706_",
+  "_103707_",
   "_103708_",
   "_103709_",
   "_103710_",
@@ -298,6 +326,7 @@ except = [
   "_110379_",
   "_110380_",
   "_110381_",
+  "_110399_",
   "_110400_",
   "_110401_",
   "_110404_",
@@ -320,6 +349,19 @@ except = [
   "_110451_",
   "_110490_",
   "_110491_",
+  "_110493_",
+  "_110494_",
+  "_110495_",
+  "_110496_",
+  "_110497_",
+  "_110498_",
+  "_110499_",
+  "_110500_",
+  "_110501_",
+  "_110502_",
+  "_110503_",
+  "_110504_",
+  "_110505_",
   "_110506_",
   "_110507_",
   "_110508_",
@@ -329,12 +371,10 @@ except = [
   "_110512_",
   "_110513_",
   "_110514_",
-  "_110521_",
   "_110522_",
   "_110523_",
   "_110524_",
   "_110525_",
-  "_110528_",
   "_110529_",
   "_110531_",
   "_110532_",
@@ -348,12 +388,8 @@ except = [
   "_110547_",
   "_110549_",
   "_110550_",
-  "_110551_",
   "_110552_",
   "_110553_",
-  "_110554_",
-  "_110555_",
-  "_110557_",
   "_110558_",
   "_110559_",
   "_110562_",
@@ -391,49 +427,51 @@ except = [
   "_110608_",
   "_110609_",
   "_110610_",
+  "output_narrow$_SDFFE_PP0P_",
   "place15329",
+  "place18722",
   "place18752",
+  "place18753",
   "place20562",
   "place20640",
-  "rebuffer24436",
   "rd_ack_toggle$_DFFE_PP_",
-  "rd_req_toggle$_DFFE_PP_",
-  "tone_pixel[20]$_SDFF_PP0_",
-  "tone_pixel[32]$_SDFF_PP0_",
-  "u_axil_slave.wr_ack_toggle$_DFFE_PP_",
-  "u_axil_slave.wr_req_toggle$_DFFE_PP_",
-  "u_tone_mapper.luma12_s7[0]$_DFF_P_",
-  "u_tone_mapper.luma12_s7[10]$_DFF_P_",
-  "u_tone_mapper.luma12_s7[11]$_DFF_P_",
-  "u_tone_mapper.luma12_s7[1]$_DFF_P_",
-  "u_tone_mapper.luma12_s7[2]$_DFF_P_",
-  "u_tone_mapper.luma12_s7[3]$_DFF_P_",
-  "u_tone_mapper.luma12_s7[4]$_DFF_P_",
-  "u_tone_mapper.luma12_s7[5]$_DFF_P_",
-  "u_tone_mapper.luma12_s7[6]$_DFF_P_",
-  "u_tone_mapper.luma12_s7[7]$_DFF_P_",
-  "u_tone_mapper.luma12_s7[8]$_DFF_P_",
-  "u_tone_mapper.luma12_s7[9]$_DFF_P_",
   "rd_ack_toggle$_SDFFE_PP0P_",
+  "rd_req_toggle$_DFFE_PP_",
   "rd_req_toggle$_SDFFE_PN0P_",
+  "rebuffer24436",
+  "tone_pixel[20]$_SDFF_PP0_",
   "tone_pixel[20]$_SDFF_PP1_",
+  "tone_pixel[32]$_SDFF_PP0_",
   "tone_pixel[32]$_SDFF_PP1_",
+  "u_axil_slave.wr_ack_toggle$_DFFE_PP_",
   "u_axil_slave.wr_ack_toggle$_SDFFE_PP0P_",
+  "u_axil_slave.wr_req_toggle$_DFFE_PP_",
   "u_axil_slave.wr_req_toggle$_SDFFE_PN0P_",
-  "u_tone_mapper.luma12_s7[0]$_SDFF_PP0_",
-  "u_tone_mapper.luma12_s7[10]$_SDFF_PP0_",
-  "u_tone_mapper.luma12_s7[11]$_SDFF_PP0_",
-  "u_tone_mapper.luma12_s7[1]$_SDFF_PP0_",
-  "u_tone_mapper.luma12_s7[2]$_SDFF_PP0_",
-  "u_tone_mapper.luma12_s7[3]$_SDFF_PP0_",
-  "u_tone_mapper.luma12_s7[4]$_SDFF_PP0_",
-  "u_tone_mapper.luma12_s7[5]$_SDFF_PP0_",
-  "u_tone_mapper.luma12_s7[6]$_SDFF_PP0_",
-  "u_tone_mapper.luma12_s7[7]$_SDFF_PP0_",
-  "u_tone_mapper.luma12_s7[8]$_SDFF_PP1_",
-  "u_tone_mapper.luma12_s7[9]$_SDFF_PP0_",
-  "output_narrow$_SDFFE_PP0P_",
   "u_register_file.narrow_shadow$_SDFFE_PP0P_",
+  "u_tone_mapper.luma12_s7[0]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[0]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[10]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[10]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[11]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[11]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[1]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[1]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[2]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[2]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[3]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[3]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[4]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[4]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[5]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[5]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[6]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[6]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[7]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[7]$_SDFF_PP0_",
+  "u_tone_mapper.luma12_s7[8]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[8]$_SDFF_PP1_",
+  "u_tone_mapper.luma12_s7[9]$_DFF_P_",
+  "u_tone_mapper.luma12_s7[9]$_SDFF_PP0_",
   "u_tone_mapper.narrow_s15$_DFF_P_",
   "u_tone_mapper.narrow_s16$_DFF_P_",
   "u_tone_mapper.narrow_s17$_DFF_P_",

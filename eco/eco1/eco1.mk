@@ -92,14 +92,16 @@ $(eval $(call stage,eco1_place,$(ECO1_OUT)/5_2_route.odb, \
 $(ECO1_OUT)/5_2_route.spef: $(ECO1_OUT)/5_2_route.odb ;
 
 $(eval $(call stage,eco1_func,$(ECO1_OUT)/5_3_repair_func.odb, \
-  $(ECO1_OUT)/5_2_route.odb $(ECO1_OUT)/5_2_route.spef $(SCRIPTS)/patch_route.tcl $(TCL_COMMON), \
+  $(ECO1_OUT)/5_2_route.odb $(ECO1_OUT)/5_2_route.spef $(SCRIPTS)/patch_route.tcl $(SCRIPTS)/patch_repair.tcl \
+  $(TCL_COMMON), \
   $(REPAIR_PATCH_VARS) $(KIT_VARS), \
   $(ECO1_ENV) PATCH_STEP=func $(OPENROAD) $(SCRIPTS)/patch_route.tcl))
 
 $(ECO1_OUT)/5_3_repair_func.spef: $(ECO1_OUT)/5_3_repair_func.odb ;
 
 $(eval $(call stage,eco1_shift,$(ECO1_OUT)/5_4_repair_shift.odb, \
-  $(ECO1_OUT)/5_3_repair_func.odb $(ECO1_OUT)/5_3_repair_func.spef $(SCRIPTS)/patch_route.tcl $(TCL_COMMON), \
+  $(ECO1_OUT)/5_3_repair_func.odb $(ECO1_OUT)/5_3_repair_func.spef $(SCRIPTS)/patch_route.tcl \
+  $(SCRIPTS)/patch_repair.tcl $(TCL_COMMON), \
   $(REPAIR_PATCH_VARS) $(KIT_VARS), \
   $(ECO1_ENV) PATCH_STEP=shift $(OPENROAD) $(SCRIPTS)/patch_route.tcl))
 

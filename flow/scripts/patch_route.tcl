@@ -242,102 +242,6 @@ if {$step ne "place" && ![grt::have_routes]} {
   utl::error FLW 84 "$input.odb lacks route guides for some nets."
 }
 
-# ----------------------------------------------------------------------------
-# Repair on the extraction
-# ----------------------------------------------------------------------------
-# The repair may size, buffer and exchange the flavour of any cell, but it
-# removes, clones and swaps the pins of none, and a start cell that it gives
-# other shapes takes its master back, since start cells keep their places.
-# In the functional mode a first pass sets the start cells aside and may
-# also swap pins, clone and remove buffers among the new cells, which keep
-# the sizes and pin order of synthesis until then.
-
-# The resizer stops (RSZ-0074) on a net whose kept route guides miss one
-# of its pins. That net and its driver are left alone, and the repair runs
-# again from where it stopped.
-proc repair_pass {options log} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $log -append [list repair_timing {*}$options]} message]} {
-      break
-    }
-    set stream [open $log]
-    set found [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '([^']+)' and net '([^']+)'} [read $stream]]
-    close $stream
-    if {$message ne "RSZ-0074" || ![llength $found] || $attempt == 20} {
-      utl::error FLW 92 "Repair failed with $message."
-    }
-    lassign [lrange $found end-2 end] line pin name
-    set net [$block findNet $name]
-    set driver [$block findInst [file dirname $pin]]
-    if {$net eq "NULL" || $driver eq "NULL"} {
-      utl::error FLW 93 "Net $name or the cell of $pin is not in the block."
-    }
-    $net setDoNotTouch 1
-    $driver setDoNotTouch 1
-    lappend ::untouchable $net $driver
-    utl::info FLW 94 "Net $name and its driver are left out of the repair, their guides miss a pin."
-  }
-}
-
-proc repair {mode} {
-  set block [ord::get_db_block]
-  set ::untouchable {}
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    if {[dict exists $::released [$inst getName]]} {
-      dict set masters [$inst getName] [$inst getMaster]
-    }
-  }
-  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-    repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
-  }
-  set log $::env(OUT)/logs/patch_${mode}_repair.log
-  close [open $log w]
-  if {$mode eq "func"} {
-    set aside {}
-    foreach inst [$block getInsts] {
-      if {[dict exists $::released [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend aside $inst
-      }
-    }
-    repair_pass [list -setup -setup_margin $::env(PATCH_SETUP_MARGIN_PS) -repair_tns 100 -verbose] $log
-    foreach inst $aside {
-      $inst setDoNotTouch 0
-    }
-    foreach object $::untouchable {
-      $object setDoNotTouch 1
-    }
-    report_corners "new"
-  }
-  set options [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose \
-                 -hold_margin $::env(PATCH_HOLD_MARGIN_PS)]
-  if {$mode eq "func"} {
-    lappend options -setup -hold -setup_margin $::env(PATCH_SETUP_MARGIN_PS) -repair_tns 100
-  } else {
-    lappend options -hold
-  }
-  repair_pass $options $log
-  foreach object $::untouchable {
-    $object setDoNotTouch 0
-  }
-  set undone 0
-  dict for {name master} $masters {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 89 "The repair removed $name, a start cell."
-    }
-    if {[$inst getMaster] ne $master && [$inst getMaster] ne "NULL"
-        && ([[$inst getMaster] getWidth] != [$master getWidth]
-            || [[$inst getMaster] getHeight] != [$master getHeight])} {
-      $inst swapMaster $master
-      incr undone
-    }
-  }
-  utl::info FLW 90 "$undone new sizes of start cells undone."
-}
-
 # Start nets whose wires on M1 to M2 run over a new cell would short its
 # pins, so they lose their wires and are routed again
 proc unwire_covered {} {
@@ -378,6 +282,7 @@ if {$step eq "place"} {
   legalize_new_cells
   unwire_covered
 } else {
+  source $::env(FLOW_DIR)/scripts/patch_repair.tcl
   read_spef -corner ss $::env(OUT)/$input.spef
   read_spef -corner ff $::env(OUT)/$input.spef
   read_constraints $mode
