@@ -1033,7 +1033,8 @@ swap like pins and clone gates; the second, with hold, does neither. A
 start cell that the repair gives a wider outline keeps it only where the
 new outline, from the same origin, stays in the core and overlaps no
 other start cell or macro, so no start cell moves; new cells in its way
-are legalized again. The block is then filled,
+are legalized again. The nets that the repair makes or changes are
+estimated from the placement, and the rest keep the extraction. The block is then filled,
 extracted and streamed out, and the views are written from it.
 
 11.4 Targets

@@ -49,28 +49,7 @@ proc repair_pass {options log} {
   }
 }
 
-# In func the first round is legalized, routed and extracted, and a
-# second round repairs what that extraction shows, since the routes of
-# the nets that the first round made or changed were only estimated.
 proc repair {mode} {
-  repair_round $mode first $::env(OUT)/$::input.spef
-  if {$mode ne "func"} {
-    return
-  }
-  legalize_new_cells
-  unwire_changed $::cells_before $::terminals_before
-  route_unwired
-  set stage ${::output}_first
-  extract_corners $stage
-  read_spef -corner ss $::env(OUT)/$stage.spef
-  read_spef -corner ff $::env(OUT)/$stage.spef
-  report_corners "first"
-  set ::cells_before [cell_states]
-  set ::terminals_before [net_terminals]
-  repair_round $mode second $::env(OUT)/$stage.spef
-}
-
-proc repair_round {mode round spef} {
   set block [ord::get_db_block]
   set ::untouchable {}
 
@@ -79,8 +58,8 @@ proc repair_round {mode round spef} {
   # load (EST-0027), without their wires. Every other net keeps the
   # extraction, read again over the estimate.
   estimate_parasitics -placement
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
+  read_spef -corner ss $::env(OUT)/$::input.spef
+  read_spef -corner ff $::env(OUT)/$::input.spef
   set masters [dict create]
   foreach inst [$block getInsts] {
     if {[dict exists $::released [$inst getName]]} {
@@ -90,12 +69,12 @@ proc repair_round {mode round spef} {
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) -verbose
   }
-  set log $::env(OUT)/logs/patch_${mode}_repair_${round}.log
+  set log $::env(OUT)/logs/patch_${mode}_repair.log
   close [open $log w]
   if {$mode eq "func"} {
     repair_pass [list -setup -setup_margin $::env(PATCH_SETUP_MARGIN_PS) -repair_tns 100 \
                    -skip_buffer_removal -verbose] $log
-    report_corners [expr {$round eq "first" ? "swaps" : "swaps2"}]
+    report_corners "swaps"
   }
   set options [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose \
                  -hold_margin $::env(PATCH_HOLD_MARGIN_PS)]
