@@ -1040,28 +1040,26 @@ extracted and streamed out, and the views are written from it.
 11.4 Targets
 ------------
 
-The patch of run 23 drives 3 released nets again (the pop) and finds 102
+The patch of run 24 drives 3 released nets again (the pop) and finds 102
 changed endpoints and the five new flip-flops. The endpoints are 27 bits
 of the clipped samples (9 of Y in register 17 and 9 of each chroma
 channel in register 18), 53 registers of the skew FIFO's head and queue
 that still differ behind the pop, 15 aligner registers, the four toggles,
-and bit 0 of the read data, the read error and the write error. Their copied cones and the new drivers hold
-516 cells, and 389 nets of the released netlist are reused. The copy
-removes 372 released gates. Without the new drivers the patch found 249
-changed endpoints and copied 1,034 cells. After the patch 1,659 nets
-have no wires and are routed.
+and bit 0 of the read data, the read error and the write error. Their
+copied cones and the new drivers hold 577 cells, and 323 nets of the
+released netlist are reused. The copy removes 409 released gates. After
+the patch 1,724 nets have no wires and are routed.
 
 The ECO's own targets stand as goals in its sign-off configuration. The
 ceilings allow half again of the copied cells and of the routed nets for
-the repair, which in run 22 added 20 cells to 240 and 223 rerouted nets to
-874.
+the repair.
 
 ===============  ======  ===========================================
 Figure           Bound   Derivation
 ===============  ======  ===========================================
 cells_moved      0       Start cells are locked in every legalization
-cells_added      774     516 copied cells, and 258 for the repair
-nets_rerouted    2,490   1,659 nets routed after the patch, and 831
+cells_added      866     577 copied cells, and 289 for the repair
+nets_rerouted    2,586   1,724 nets routed after the patch, and 862
 ===============  ======  ===========================================
 
 11.5 Verification

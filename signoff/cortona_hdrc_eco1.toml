@@ -484,11 +484,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 774
+max    = 866
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2490
+max    = 2586
 
 # Hand-off views of the ECO's block, committed apart from the released ones
 [[rebuilt]]
