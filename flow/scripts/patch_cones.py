@@ -396,6 +396,19 @@ def released_net(net):
     return found
 
 
+# An input port reaches logic through its buffer, so a copied cell takes
+# the buffer's output where the port's only load is a buffer
+def port_net(name):
+    net = block.findBTerm(name).getNet()
+    loads = [iterm for iterm in net.getITerms() if iterm.getIoType() == "INPUT"]
+    if len(loads) == 1 and re.match(r"(BUF|HB)", loads[0].getInst().getMaster().getName()):
+        outputs = [iterm.getNet() for iterm in loads[0].getInst().getITerms()
+                   if iterm.getIoType() == "OUTPUT" and iterm.getNet() is not None]
+        if outputs:
+            return outputs[0]
+    return net
+
+
 def db_net(net):
     if net in net_map:
         return net_map[net]
@@ -403,8 +416,7 @@ def db_net(net):
     if source is None:
         sys.exit(f"patch_cones: net {net} of the new netlist has no driver")
     if source[0] == "PORT":
-        bterm = block.findBTerm(source[1])
-        result = bterm.getNet()
+        result = port_net(source[1])
     else:
         name, pin = source
         master, connections = new_cells[name]
