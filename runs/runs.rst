@@ -247,3 +247,23 @@ figure that the stage does not give.
      - 0 router, 0 deck markers in 50 windows, 4 open clock leaves
      - 52.53% utilization
      - ECO 1, first builds
+   * - 23
+     - 7f404c6
+     - ECO 1 with the mends of release 1.2 on the rebuilt release (``make eco1-gds``), first build: 516 cells copied, 372 removed, 1,659 nets routed after the patch; not signed off
+     - -77.7 (flow)
+     - -2,570.4 (flow)
+     - +6.0 (flow)
+     - 0
+     - --
+     - --
+     - ECO 1 with the mends, first build
+   * - 24
+     - 143e06c
+     - Release rebuilt from an empty build folder on a new machine (views equal, ``make signoff-block``: SIGNOFF PASS, 29 passed, own checks 13 of 13); ECO 1 through routing, views and its whole sign-off run (SIGNOFF FAIL, 22 passed; setup and port buffers open), own checks 7 of 7
+     - -64.3 (sign-off)
+     - -5,821.4 (flow)
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers in 50 windows
+     - 52.57% utilization
+     - Release rebuilt, ECO 1 signed off on

@@ -30,42 +30,37 @@ the locked limits, gave SIGNOFF PASS of `cortona_hdrc` in `func` and
 `shift` at SS, TT and FF, and every own check of the routed block
 passed (run 19: 29 checks passed with `lock` and `rebuilt`, 13 of 13 own
 checks). `signoff run --release` on that build passed with 30 checks
-(run 19). On a new machine of the same kind, `make signoff` from an
-empty build folder at 269dc94 gave the same verdict, views and figures
-(run 20). The released RTL is frozen (specification, section 10.5), and
-the outline is 122.418 x 183.600 um of core (section 8.1).
+(run 19). On each of two later machines of the same kind the block was
+built again from an empty build folder with the same views and figures:
+`make signoff` at 269dc94 (run 20), and `make gds views` then `make
+signoff-block` at b77f83d, SIGNOFF PASS with 29 checks and 13 of 13 own
+checks (run 24). The released RTL is frozen (specification, section
+10.5), and the outline is 122.418 x 183.600 um of core (section 8.1).
 
 ECO 1, narrow-range output (specification, section 11), is made as a
-functional ECO on the routed database of release 1.2 and is **not signed
-off**. Its patches, stages (`make eco1-gds`) and sign-off configuration
-`cortona_hdrc_eco1` are in place, and CI runs its model tests, lock,
-design, bench and early checks. Its first full build (run 22, the
-patches of commit 6bb1d0d) passed 23 checks of the whole `signoff run`,
-`frozen` and the ECO's goals among them, and failed 7: setup at SS by
-66.3 ps behind the chroma clip, 4 clock leaf nets left open, which also
-failed `lvs` and `parasitics`, `equiv` and `rtl`, and `rebuilt`, since
-no ECO views are committed. `equiv` failed on one register that could
-not be paired by name (`tone_pixel[32]`). `rtl` found 43 registers
-differing, that one and 40 `chroma_code` registers whose mismatch was
-not traced. Commit 5ab29f2 mends the setup miss, the open leaves and the
-unpaired register in the RTL patch and the cone patch, changes nothing
-about the `chroma_code` registers, and has not been built through
-routing yet. The misses stand in `signoff/pending`.
+functional ECO on the routed database of release 1.2, and its patch also
+mends release 1.2's two faults (section 11.6): after a mismatch with
+`tlast` alone different, a residual source running less than a frame
+ahead stopped the block until a core reset, and in a four-state
+simulation the first register access was never answered. The ECO's
+bench and four-state check hold tests that fail on the released RTL
+(`make eco1-mend-fault`, in CI) and pass on the patched copy.
 
-Release 1.2 has two faults (specification, section 11.6). After a
-mismatch with `tlast` alone different, a residual source running less
-than a frame ahead stops the block until a core reset, and in a
-four-state simulation the first register access is never answered. The
-ECO's patch mends both (commit 8ba1124), and the ECO's bench and
-four-state check hold tests that fail on the released RTL (`make
-eco1-mend-fault`, in CI) and pass on the patched copy. The patch with the
-mends has not yet been built through routing.
-`make signoff` has not been run as one command with the ECO in it, and
-the ECO is not released. The released block's configuration now takes
-its modes, memories and ports from `signoff/cortona_hdrc.common.toml`,
-shared with the ECO's. Its `lock`, `design`, `bench`, `coverage` and
-`mutants` passed in CI on a clean clone of 86ca7fc, and its whole run
-was not repeated.
+ECO 1 is **not signed off**. Its build of run 24 (patches of b77f83d,
+repair of 14d487d, goals of 143e06c) went through routing, views and the
+whole `signoff run` of `cortona_hdrc_eco1`, which gave SIGNOFF FAIL with
+22 checks passed. `frozen` and the ECO's goals passed (667 cells added,
+427 removed, 0 start cells moved, 2,317 nets rerouted), as did `equiv`,
+`rtl`, `lvs`, `routing`, `drc`, `bench`, `gatesim`, `coverage` and
+`mutants`; the other failures were pending rows of run 22 that no longer
+fail, since removed. Two items stay open in `signoff/pending`: setup at
+SS misses by 64.3 ps on 195 endpoints, from `s_bl_tuser` through the
+skew FIFO's pop, which a new gate drives, and the mended toggles' new
+gates read `rst_n` and `axil_rst_n` without the port buffers
+(`electrical`, `port_buffers`). Commit 8c86981 mends the second in the
+cone patch and has not been built through routing. The own checks of
+that build passed, 7 of 7. `make signoff` has not been run as one
+command with the ECO in it, and the ECO is not released.
 
 The run table in `runs/runs.rst` lists every deciding run of the block,
 and the record of each run lies beside it in `runs/`.
@@ -73,56 +68,67 @@ and the record of each run lies beside it in `runs/`.
 ## Targets
 
 The table below holds the targets against the figures of release 1.2
-and of ECO 1's first full build. The release's sign-off figures come
-from the whole `signoff run` with `--record` inside `make signoff` of
-run 19, and the own checks' figures from the same command. The
-whole-die deck ran in run 18. Runs 18 and 19 were made at commit
-8453d24, and run 20 (commit 269dc94, on a new machine) gave the same
-figures. The ECO's come from the whole `signoff run` of its
-configuration on the build of run 22 (patches and scripts of commit
-6bb1d0d), run on its own and not recorded, and from the own checks run
-on that build. That build is not signed off, and commit 5ab29f2 changes
-the patch that it was made from.
+and of ECO 1's build of run 24. The release's sign-off figures come from
+the whole `signoff run` with `--record` inside `make signoff` of run 19,
+and the own checks' figures from the same command. The whole-die deck
+ran in run 18. Runs 18 and 19 were made at commit 8453d24, and runs 20
+(commit 269dc94) and 24 (commit b77f83d), each on a new machine, gave the
+same figures. The ECO's come from the whole `signoff run` of its
+configuration with `--record` inside `make eco1-signoff` on the build of
+run 24 (commit 143e06c), and from the own checks that the same command
+ran on that build. That build is not signed off.
 
-| Target | Limit | Release 1.2 | ECO 1, run 22 | Source |
+| Target | Limit | Release 1.2 | ECO 1, run 24 | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 841.7 ps, slack >= 0 | +11.8 ps (`dq_clip[16]` to a composer register); shift +2,137 ps | -66.3 ps (`tone_pixel[31]`), missed | sign-off, run 19; ECO run 22 |
-| Hold at SS, TT and FF | slack >= 0 | +6.9 ps at FF (`curve_wr_addr[4]` to a curve SRAM's address, an estimate), both modes | +5.7 ps at FF, both modes | sign-off, run 19; ECO run 22 |
-| Slew at SS | Liberty's limit, 320 ps | 312.7 ps worst, 0 pins over | 0 pins over | sign-off, run 19; ECO run 22 |
-| Throughput | >= 1.0 pixel per cycle | 1.0000 | 1.0000 | bench `workload`, run 19; ECO run 22 |
-| Latency | <= 24 cycles | 18 | 18 | bench `workload`, run 19; ECO run 22 |
-| Cells | about 50,000, at most 100,000 | 62,054 synthesized, 75,354 placed | 62,520 synthesized, 75,511 placed | sign-off `size`, `make layout-check`, run 19; ECO run 22 |
-| Die | at most 23,533 um2, width / height 0.66 to 0.67 | 23,532 um2, 0.666 | 23,532 um2, 0.666 | sign-off, run 19; ECO run 22 |
-| Utilization | 52 +/- 2% | 52.46% | 52.53% | `make layout-check`, run 19; ECO run 22 |
-| SLVT share | <= 25% of cells | 9.80% | 9.84% | `make layout-check`, run 19; ECO run 22 |
-| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 271.5 ps (latest register), 45.0 ps | 274.9 ps, 46.0 ps | `make clock-check`, run 19; ECO run 22 |
-| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 267.7 ps, 10.6 ps | 268.1 ps, 10.9 ps | `make clock-check`, run 19; ECO run 22 |
-| `axil_clk` less `clk` mean insertion | specification, section 8.4 (12 ps) | +5.5 ps SS, -2.0 ps TT, -6.9 ps FF | +3.1 ps SS, -4.0 ps TT, -8.6 ps FF | `make clock-check`, run 19; ECO run 22 |
-| Liberty views against the block | every port arc within 10 ps | worst 0.8 ps over 8,064 arcs at SS, TT and FF | worst 0.8 ps over 8,064 arcs | `make model-check`, run 19; ECO run 22 |
-| Four instances abutted | pins on their twins, pass-through met | met up to 69.1 ps of skew at FF; 50 ps allowed | met at 50 ps of skew | `make abutment-check`, run 19; ECO run 22 |
-| Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | 0.82% (worst rail) | sign-off, run 19; ECO run 22 |
-| DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean (50 of 247 windows) | clean (50 of 247 windows) | sign-off, run 19; ECO run 22 |
+| Core clock, setup at SS | 841.7 ps, slack >= 0 | +11.8 ps (`dq_clip[16]` to a composer register); shift +2,137 ps | -64.3 ps (`s_bl_tuser` to `u_skew_fifo.next_data[19]`), missed; shift +2,077 ps | sign-off, run 19; ECO run 24 |
+| Hold at SS, TT and FF | slack >= 0 | +6.9 ps at FF (`curve_wr_addr[4]` to a curve SRAM's address, an estimate), both modes | +5.4 ps at FF, both modes | sign-off, run 19; ECO run 24 |
+| Slew at SS | Liberty's limit, 320 ps | 312.7 ps worst, 0 pins over | 0 pins over | sign-off, run 19; ECO run 24 |
+| Throughput | >= 1.0 pixel per cycle | 1.0000 | 1.0000 | bench `workload`, run 19; ECO run 24 |
+| Latency | <= 24 cycles | 18 | 18 | bench `workload`, run 19; ECO run 24 |
+| Cells | about 50,000, at most 100,000 | 62,054 synthesized, 75,354 placed | 62,930 synthesized, 75,594 placed | sign-off `size`, `make layout-check`, run 19; ECO run 24 |
+| Die | at most 23,533 um2, width / height 0.66 to 0.67 | 23,532 um2, 0.666 | 23,532 um2, 0.666 | sign-off, run 19; ECO run 24 |
+| Utilization | 52 +/- 2% | 52.46% | 52.57% | `make layout-check`, run 19; ECO run 24 |
+| SLVT share | <= 25% of cells | 9.80% | 9.86% | `make layout-check`, run 19; ECO run 24 |
+| `clk` insertion delay, skew at SS | <= 350 ps, <= 80 ps | 271.5 ps (latest register), 45.0 ps | 279.3 ps, 47.1 ps | `make clock-check`, run 19; ECO run 24 |
+| `axil_clk` insertion delay, skew at SS | <= 420 ps, <= 80 ps | 267.7 ps, 10.6 ps | 266.7 ps, 8.8 ps | `make clock-check`, run 19; ECO run 24 |
+| `axil_clk` less `clk` mean insertion | specification, section 8.4 (12 ps) | +5.5 ps SS, -2.0 ps TT, -6.9 ps FF | +3.1 ps SS, -4.1 ps TT, -8.9 ps FF | `make clock-check`, run 19; ECO run 24 |
+| Liberty views against the block | every port arc within 10 ps | worst 0.8 ps over 8,064 arcs at SS, TT and FF | worst 0.8 ps over 8,064 arcs | `make model-check`, run 19; ECO run 24 |
+| Four instances abutted | pins on their twins, pass-through met | met up to 69.1 ps of skew at FF; 50 ps allowed | met up to 69.1 ps of skew at FF | `make abutment-check`, run 19; ECO run 24 |
+| Static IR drop at SS | <= 2% per rail | 0.73% VDD, 0.82% VSS | 0.82% (worst rail) | sign-off, run 19; ECO run 24 |
+| DRC (KLayout deck, sampled windows) | no rule that stock blocks keep | clean (50 of 247 windows) | clean (50 of 247 windows) | sign-off, run 19; ECO run 24 |
 | DRC (the flow's deck over the whole die) | no rule that stock blocks keep | clean (54 windows with a 2 um halo) | not run | `make klayout-drc`, run 18 |
-| LVS (metal traced to pins) | no open or short | clean | 4 clock leaf nets open | sign-off, run 19; ECO run 22 |
-| Line and branch coverage | >= 90% | 100% lines, 99.4% branches | 100% lines, 99.5% branches | sign-off, run 19; ECO run 22 |
-| Mutants caught | >= 85% (70% in control) | 100%, 100% | 100%, 100% | sign-off, run 19; ECO run 22 |
-| Power at SS, workload | -- | 50.6 mW (SRAMs estimated) | 50.6 mW (SRAMs estimated) | sign-off, run 19; ECO run 22 |
-| ECO: start cells moved | 0 | -- | 0 | sign-off `frozen`, run 22 |
-| ECO: cells added | at most 300 (360 at run 22's patch) | -- | 260 | sign-off `frozen`, run 22 |
-| ECO: nets rerouted | at most 1,210 (1,100 at run 22's patch) | -- | 1,097 | sign-off `frozen`, run 22 |
+| LVS (metal traced to pins) | no open or short | clean | clean | sign-off, run 19; ECO run 24 |
+| Line and branch coverage | >= 90% | 100% lines, 99.4% branches | 100% lines, 99.5% branches | sign-off, run 19; ECO run 24 |
+| Mutants caught | >= 85% (70% in control) | 100%, 100% | 100%, 100% | sign-off, run 19; ECO run 24 |
+| Power at SS, workload | -- | 50.6 mW (SRAMs estimated) | 50.6 mW (SRAMs estimated) | sign-off, run 19; ECO run 24 |
+| ECO: start cells moved | 0 | -- | 0 | sign-off `frozen`, run 24 |
+| ECO: cells added | at most 866 | -- | 667 | sign-off `frozen`, run 24 |
+| ECO: nets rerouted | at most 2,586 | -- | 2,317 | sign-off `frozen`, run 24 |
 
 Paths and power that touch the SRAMs are estimates, since their timing and
 power views are typical only. Scan flush passed on 16 chains and 8,379
 flip-flops (run 19), and on the ECO's build on 16 chains and 8,384
-flip-flops, the five new ones on three `clk` chains (run 22).
+flip-flops, the five new ones on `clk` chains (run 24).
 
 ## Open items
 
-- ECO 1 is not signed off (run 22, `signoff/pending`). The next work is
-  a build of commit 8ba1124's patches through routing, its whole sign-off run, the
-  ECO's views committed in `views/eco1/`, the own checks on that build,
-  one `make signoff` with both configurations, and `signoff run
-  --release` on the ECO's.
+- ECO 1 is not signed off (run 24, `signoff/pending`). Setup at SS
+  misses by 64.3 ps on 195 endpoints, all behind the skew FIFO's pop,
+  which the patch drives again from a new gate: the path runs from
+  `s_bl_tuser` through that gate, three buffers of the repair and a
+  start inverter of the smallest size to the FIFO's registers. The
+  repair saw +2.5 ps with the changed nets estimated, and 10 start cells
+  that it sized up took their masters back for want of room beside them.
+  A second repair round on the routed extraction, in the same session,
+  crashed in the resizer (commit 14d487d's message); it needs a stage of
+  its own, which was not built. The port buffers of `rst_n` and
+  `axil_rst_n` are mended in the cone patch (commit 8c86981) but not
+  built through routing. After both: the ECO's views committed again in
+  `views/eco1/`, its whole sign-off run and own checks, one `make
+  signoff` with both configurations, and `signoff run --release` on the
+  ECO's.
+- The ECO's committed views in `views/eco1/` are those of run 24's
+  build, which is not signed off.
 - In run 22 the resizer stopped on four nets whose route guides missed a
   pin (RSZ-0074), all of them nets that the patch had routed again. The
   repair now leaves such a net and its driver out and carries on. Why the
@@ -176,7 +182,7 @@ Noticed and left alone:
 | `tests/` | Own checks: four-state reset, scan flush, clock tree, layout, timing models, abutment |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD stages under make, settings in `flow/config.mk` |
-| `eco/eco1/` | ECO 1: patches of the RTL, model, cases and bench, and its make stages (`eco1.mk`) |
+| `eco/eco1/` | ECO 1: patches of the RTL, model, cases and bench, its make stages (`eco1.mk`), and `frozen_except.py`, which writes the sign-off configuration's `[frozen]` except list from the patch's report |
 | `signoff/` | Sign-off configurations of the block and of ECO 1, limits and the open items |
 | `views/` | Committed LEF and Liberty (SS, TT, FF) of the routed block, written by `make views-commit`; those of ECO 1 in `views/eco1/` (`make eco1-views-commit`) |
 | `runs/` | Run table, run records and the layout pictures (`make picture`, `make picture-grid`) |
@@ -212,7 +218,11 @@ gives the same final database (run 15 against run 12, run 19 against run
 18). `make signoff` from an empty build folder took 2 h 39 min on the
 machine of runs 01 to 19, 120 minutes of it to GDS (run 19), and 5 h 2
 min on the machine that replaced it, with other jobs beside it for part
-of the time (run 20). `make klayout-drc` took 81 minutes at four windows
+of the time (run 20). On the machine of run 24, `make gds views` from an
+empty build folder took about 88 minutes and `make signoff-block
+THREADS=4` about 34, beside ECO builds; there ECO 1's place step took 14
+minutes, its `func` repair 14 and `shift` 8, and `make eco1-signoff`
+about 25 (its `rtl` check 19). `make klayout-drc` took 81 minutes at four windows
 at a time (run 18). ECO 1's stages took 76 minutes on the new machine in
 run 22's third build, 35 of them in the place step and 33 in the `func`
 repair, most of each in detailed routing, and its whole sign-off run
