@@ -236,7 +236,7 @@ Chains               Clock      Length   Inverting
 
 ECO 1 stitches each of its five new flip-flops into the ``clk`` chain of
 the nearest ungated ``clk`` flip-flop, just ahead of it, so the
-``axil_clk`` chain keeps its 91 flip-flops. In the ECO's build of run 22
+``axil_clk`` chain keeps its 91 flip-flops. In the ECO's build of run 24
 the scan flush passed on 16 chains and 8,384 flip-flops, with the
 lengths below, where the chains not listed are as in the table above.
 Each new flip-flop adds one inversion to its chain.
@@ -246,7 +246,8 @@ Chain  Clock  Length  Inverting
 =====  =====  ======  ==========
 4      clk    554     no
 5      clk    554     no
-8      clk    555     yes
+7      clk    555     yes
+8      clk    553     yes
 =====  =====  ======  ==========
 
 7. Estimates and open points
