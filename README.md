@@ -234,4 +234,6 @@ running. With the ECO's three checks added it passed all 9 in 33 minutes
 on a clean clone of 7174144, with an empty HOME and `env -i`, beside a
 detailed route of the ECO (31 minutes on 86ca7fc, under the same load).
 On the new machine it installed pytest from Debian's package, since pip
-refused the system's Python.
+refused the system's Python. On the machine of run 24 it passed all 10
+checks in 14 minutes on a clean clone of bb9c574, with an empty HOME and
+`env -i`, beside an ECO build.
