@@ -87,3 +87,19 @@ Commit 8c86981 has a copied cell that reads an input port take the
 port buffer's output. On the patched database of the same released
 block, no new gate then loads a port net (checked on the database; not
 built through routing).
+
+Run 25: the port buffers built
+------------------------------
+
+``make eco1-gds`` then ran again from the patch with the cone patch of
+commit 8c86981, on the same released database. The patch copied 577
+cells and removed 409 gates, as before, and no new gate loaded a port
+net. The flow's reports gave -74.3 ps of setup at SS after the ``func``
+repair (8 wider start cells undone, 11 kept) and -74.4 ps in the final
+report (TNS -7,463.4 ps). Stage times: patch 49 s, place 854 s, ``func``
+790 s, ``shift`` 161 s. ``signoff run --only electrical,slack`` on that
+build passed ``electrical`` (the pending row of the port buffers then
+failed as stale and was removed) and left setup at SS open: -74.4 ps,
+``s_bl_tuser`` to ``u_skew_fifo.next_data[27]``, 196 of 17,071 endpoints
+missing. ``make eco1-views-commit`` wrote its views into ``views/eco1/``.
+Its whole sign-off run and own checks were not made.

@@ -267,3 +267,13 @@ figure that the stage does not give.
      - 0 router, 0 deck markers in 50 windows
      - 52.57% utilization
      - Release rebuilt, ECO 1 signed off on
+   * - 25
+     - 8c86981
+     - ECO 1 built again with the port buffers read through their buffers: ``electrical`` passed, setup open (``signoff run --only electrical,slack``); views committed; whole sign-off run not made
+     - -74.4 (sign-off)
+     - -7,463.4 (flow)
+     - +5.2 (flow)
+     - 0
+     - --
+     - --
+     - Release rebuilt, ECO 1 signed off on

@@ -53,14 +53,17 @@ whole `signoff run` of `cortona_hdrc_eco1`, which gave SIGNOFF FAIL with
 427 removed, 0 start cells moved, 2,317 nets rerouted), as did `equiv`,
 `rtl`, `lvs`, `routing`, `drc`, `bench`, `gatesim`, `coverage` and
 `mutants`; the other failures were pending rows of run 22 that no longer
-fail, since removed. Two items stay open in `signoff/pending`: setup at
-SS misses by 64.3 ps on 195 endpoints, from `s_bl_tuser` through the
-skew FIFO's pop, which a new gate drives, and the mended toggles' new
-gates read `rst_n` and `axil_rst_n` without the port buffers
-(`electrical`, `port_buffers`). Commit 8c86981 mends the second in the
-cone patch and has not been built through routing. The own checks of
-that build passed, 7 of 7. `make signoff` has not been run as one
-command with the ECO in it, and the ECO is not released.
+fail, since removed. Setup at SS missed by 64.3 ps on 195 endpoints,
+from `s_bl_tuser` through the skew FIFO's pop, which a new gate drives,
+and the mended toggles' new gates read `rst_n` and `axil_rst_n` without
+the port buffers (`electrical`, `port_buffers`). The own checks of that
+build passed, 7 of 7. Commit 8c86981 mends the port buffers in the cone
+patch. Its build (run 25) passed `electrical` and missed setup at SS by
+74.4 ps on 196 endpoints (`signoff run --only electrical,slack`), and its
+views replace run 24's in `views/eco1/`; its whole sign-off run and own
+checks were not made. The setup miss stays open in `signoff/pending`.
+`make signoff` has not been run as one command with the ECO in it, and
+the ECO is not released.
 
 The run table in `runs/runs.rst` lists every deciding run of the block,
 and the record of each run lies beside it in `runs/`.
@@ -112,23 +115,24 @@ flip-flops, the five new ones on `clk` chains (run 24).
 
 ## Open items
 
-- ECO 1 is not signed off (run 24, `signoff/pending`). Setup at SS
-  misses by 64.3 ps on 195 endpoints, all behind the skew FIFO's pop,
-  which the patch drives again from a new gate: the path runs from
-  `s_bl_tuser` through that gate, three buffers of the repair and a
-  start inverter of the smallest size to the FIFO's registers. The
+- ECO 1 is not signed off (runs 24 and 25, `signoff/pending`). Setup at
+  SS misses by 74.4 ps on 196 endpoints in run 25 (64.3 ps on 195 in
+  run 24), all behind the skew FIFO's pop,
+  which the patch drives again from a new gate. In run 24 the worst path
+  ran from `s_bl_tuser` through that gate, three buffers of the repair
+  and a start inverter of the smallest size to the FIFO's registers; the
   repair saw +2.5 ps with the changed nets estimated, and 10 start cells
-  that it sized up took their masters back for want of room beside them.
+  that it sized up took their masters back for want of room beside them
+  (8 in run 25). Run 25's paths were not read.
   A second repair round on the routed extraction, in the same session,
   crashed in the resizer (commit 14d487d's message); it needs a stage of
-  its own, which was not built. The port buffers of `rst_n` and
-  `axil_rst_n` are mended in the cone patch (commit 8c86981) but not
-  built through routing. After both: the ECO's views committed again in
-  `views/eco1/`, its whole sign-off run and own checks, one `make
-  signoff` with both configurations, and `signoff run --release` on the
-  ECO's.
-- The ECO's committed views in `views/eco1/` are those of run 24's
-  build, which is not signed off.
+  its own, which was not built. After that: the ECO's views committed
+  again in `views/eco1/`, its whole sign-off run and own checks, one
+  `make signoff` with both configurations, and `signoff run --release`
+  on the ECO's.
+- The ECO's committed views in `views/eco1/` are those of run 25's
+  build, which is not signed off and whose whole sign-off run was not
+  made.
 - In run 22 the resizer stopped on four nets whose route guides missed a
   pin (RSZ-0074), all of them nets that the patch had routed again. The
   repair now leaves such a net and its driver out and carries on. Why the
