@@ -1019,22 +1019,33 @@ driven by a copy of the new net's gate, and its old driver is removed
 with whatever of its cone nothing else loads. Synthesis splits a signal
 with many loads into several nets, and each of them is driven again.
 
-The new cells start at the mean place of the cells that they join and are
-legalized with every start cell locked. Each new flip-flop hangs on the
+The new cells start at the mean place of the cells that they join, where
+a net of more than 40 pins counts only for the cell that drives it, and
+are legalized with every start cell locked. Each new flip-flop hangs on the
 clock leaf of the nearest ungated ``clk`` flip-flop and is stitched into
 that flip-flop's chain just ahead of it, so no chain mixes the clocks.
 Start nets whose pins changed, or whose wires on M1 and M2 run over a new
 cell, lose their wires. Only nets without wires are routed, with the
 clock tree's non-default rule taken off the nets that keep theirs, as in
 the block's own ECO. The repair on the extraction at SS and FF, in
-``func`` and then in ``shift``, may size, buffer and exchange threshold
-flavours, and removes no cell. In ``func`` a first setup pass may also
-swap like pins and clone gates; the second, with hold, does neither. A
-start cell that the repair gives a wider outline keeps it only where the
-new outline, from the same origin, stays in the core and overlaps no
-other start cell or macro, so no start cell moves; new cells in its way
-are legalized again. The nets that the repair makes or changes are
-estimated from the placement, and the rest keep the extraction. The block is then filled,
+``func``, again in ``func2`` on the extraction of ``func``'s routed
+result, and then in ``shift``, may size, buffer and exchange threshold
+flavours, and removes no cell. In ``func`` and ``func2`` a first setup
+pass may also swap like pins and clone gates; the second, with hold, does
+neither. A start cell that the repair gives a wider outline keeps it, or
+else the widest narrower size of its own or the repair's cell family,
+only where that outline, from the same origin, stays in the core and
+overlaps no other start cell or macro with the placement padding of both,
+so no start cell moves; new cells in its way are legalized again. The
+second pass then runs again, up to three times, with the start cells that
+did not keep the repair's size held at the size that fits, so that it
+mends their paths by other means. The nets that the repair makes or
+changes are estimated from the placement, and the rest keep the
+extraction. On the extraction of the routed block after ``shift``, each
+combinational cell on a path under the setup margin at SS then takes the
+SL flavour of its own cell, with the same outline and pins, so no cell
+moves and no wire changes; a round of such exchanges that would bring
+hold at FF under its margin is taken back. The block is then filled,
 extracted and streamed out, and the views are written from it.
 
 11.4 Targets

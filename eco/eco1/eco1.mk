@@ -85,28 +85,45 @@ $(eval $(call stage,eco1_patch,$(ECO1_OUT)/5_1_patch.odb, \
     PATCH_NEW_NETLIST=$(ECO1_OUT)/1_synth.v $(ODB_PYTHON) $(SCRIPTS)/patch_cones.py))
 
 $(eval $(call stage,eco1_place,$(ECO1_OUT)/5_2_route.odb, \
-  $(ECO1_OUT)/5_1_patch.odb $(SCRIPTS)/patch_route.tcl $(TCL_COMMON), \
+  $(ECO1_OUT)/5_1_patch.odb $(SCRIPTS)/patch_route.tcl $(SCRIPTS)/patch_report.tcl $(TCL_COMMON), \
   $(REPAIR_PATCH_VARS) $(KIT_VARS), \
   $(ECO1_ENV) PATCH_STEP=place $(OPENROAD) $(SCRIPTS)/patch_route.tcl))
 
 $(ECO1_OUT)/5_2_route.spef: $(ECO1_OUT)/5_2_route.odb ;
 
 $(eval $(call stage,eco1_func,$(ECO1_OUT)/5_3_repair_func.odb, \
-  $(ECO1_OUT)/5_2_route.odb $(ECO1_OUT)/5_2_route.spef $(SCRIPTS)/patch_route.tcl $(SCRIPTS)/patch_repair.tcl \
+  $(ECO1_OUT)/5_2_route.odb $(ECO1_OUT)/5_2_route.spef $(SCRIPTS)/patch_route.tcl $(SCRIPTS)/patch_report.tcl \
+  $(SCRIPTS)/patch_repair.tcl \
   $(TCL_COMMON), \
   $(REPAIR_PATCH_VARS) $(KIT_VARS), \
   $(ECO1_ENV) PATCH_STEP=func $(OPENROAD) $(SCRIPTS)/patch_route.tcl))
 
 $(ECO1_OUT)/5_3_repair_func.spef: $(ECO1_OUT)/5_3_repair_func.odb ;
 
+$(eval $(call stage,eco1_func2,$(ECO1_OUT)/5_3_repair_func2.odb, \
+  $(ECO1_OUT)/5_3_repair_func.odb $(ECO1_OUT)/5_3_repair_func.spef $(SCRIPTS)/patch_route.tcl $(SCRIPTS)/patch_report.tcl \
+  $(SCRIPTS)/patch_repair.tcl $(TCL_COMMON), \
+  $(REPAIR_PATCH_VARS) $(KIT_VARS), \
+  $(ECO1_ENV) PATCH_STEP=func2 $(OPENROAD) $(SCRIPTS)/patch_route.tcl))
+
+$(ECO1_OUT)/5_3_repair_func2.spef: $(ECO1_OUT)/5_3_repair_func2.odb ;
+
 $(eval $(call stage,eco1_shift,$(ECO1_OUT)/5_4_repair_shift.odb, \
-  $(ECO1_OUT)/5_3_repair_func.odb $(ECO1_OUT)/5_3_repair_func.spef $(SCRIPTS)/patch_route.tcl \
+  $(ECO1_OUT)/5_3_repair_func2.odb $(ECO1_OUT)/5_3_repair_func2.spef $(SCRIPTS)/patch_route.tcl $(SCRIPTS)/patch_report.tcl \
   $(SCRIPTS)/patch_repair.tcl $(TCL_COMMON), \
   $(REPAIR_PATCH_VARS) $(KIT_VARS), \
   $(ECO1_ENV) PATCH_STEP=shift $(OPENROAD) $(SCRIPTS)/patch_route.tcl))
 
+$(ECO1_OUT)/5_4_repair_shift.spef: $(ECO1_OUT)/5_4_repair_shift.odb ;
+
+$(eval $(call stage,eco1_trim,$(ECO1_OUT)/5_5_trim.odb, \
+  $(ECO1_OUT)/5_4_repair_shift.odb $(ECO1_OUT)/5_4_repair_shift.spef $(SCRIPTS)/patch_trim.tcl $(SCRIPTS)/patch_report.tcl \
+  $(TCL_COMMON), \
+  $(REPAIR_PATCH_VARS) $(KIT_VARS), \
+  $(ECO1_ENV) $(OPENROAD) $(SCRIPTS)/patch_trim.tcl))
+
 $(eval $(call stage,eco1_fill,$(ECO1_OUT)/5_7_fill.odb, \
-  $(ECO1_OUT)/5_4_repair_shift.odb $(SCRIPTS)/patch_route.tcl $(TCL_COMMON), \
+  $(ECO1_OUT)/5_5_trim.odb $(SCRIPTS)/patch_route.tcl $(SCRIPTS)/patch_report.tcl $(TCL_COMMON), \
   $(FILL_VARS) $(KIT_VARS), \
   $(ECO1_ENV) PATCH_STEP=fill $(OPENROAD) $(SCRIPTS)/patch_route.tcl))
 

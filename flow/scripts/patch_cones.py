@@ -551,7 +551,9 @@ while pending:
 # ----------------------------------------------------------------------------
 # Each new cell starts at the mean of the cells that it joins, found by a
 # few rounds of averaging, and is legalized later with every start cell
-# locked.
+# locked. A net of more than 40 pins is left out where the cell reads it,
+# as its loads lie all over the block, but counts where the cell drives
+# it: a driver placed by its inputs alone stood far from its loads.
 positions = {}
 new_set = {inst.getName() for inst in created}
 for _ in range(30):
@@ -561,7 +563,7 @@ for _ in range(30):
             net = iterm.getNet()
             if net is None or net.getSigType() in ("POWER", "GROUND"):
                 continue
-            if net.getITermCount() > 40:
+            if net.getITermCount() > 40 and not iterm.isOutputSignal():
                 continue
             for other in net.getITerms():
                 other_inst = other.getInst()

@@ -4,30 +4,33 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/wire_shapes.tcl
+source $::env(FLOW_DIR)/scripts/patch_report.tcl
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
 # Session
 # ----------------------------------------------------------------------------
 # place: fillers out, new cells legalized, the nets without wires routed.
-# func, shift: repair on the extraction, in which start cells keep their
-# places and outlines, then the same legalization and routing. fill: fill
-# in the free sites.
+# func, func2, shift: repair on the extraction, in which start cells keep
+# their places and outlines, then the same legalization and routing. The
+# repair estimates the nets that it makes or changes from the placement,
+# so func2, a second functional round, repairs again on the extraction of
+# func's routed result. fill: fill in the free sites of the trimmed block
+# (patch_trim.tcl, which runs between shift and fill).
 # Each session that routes extracts its own result from the saved database.
 set step $::env(PATCH_STEP)
 switch $step {
   place   { set input 5_1_patch;     set output 5_2_route }
   func    { set input 5_2_route;     set output 5_3_repair_func }
-  shift   { set input 5_3_repair_func; set output 5_4_repair_shift }
-  fill    { set input 5_4_repair_shift; set output 5_7_fill }
-  default { utl::error FLW 80 "PATCH_STEP is $step, not place, func, shift or fill." }
+  func2   { set input 5_3_repair_func; set output 5_3_repair_func2 }
+  shift   { set input 5_3_repair_func2; set output 5_4_repair_shift }
+  fill    { set input 5_5_trim;      set output 5_7_fill }
+  default { utl::error FLW 80 "PATCH_STEP is $step, not place, func, func2, shift or fill." }
 }
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
 
 set report $::env(OUT)/reports/5_patch.txt
-if {$step eq "place"} {
-  close [open $report w]
-}
+start_report $report $step
 
 read_libraries
 read_db $::env(OUT)/$input.odb
@@ -59,7 +62,7 @@ proc report_corners {label} {
   set stream [open $::report a]
   foreach corner {ss ff} {
     set scene [sta::find_scene $corner]
-    set line [format "%-6s %-7s %s" $::mode $label $corner]
+    set line [format "%-6s %-7s %s" $::step $label $corner]
     foreach {check min_max} {setup max hold min} {
       append line [format "  %s wns %8s tns %10s" $check \
         [sta::format_time [sta::worst_slack_scene $scene $min_max] 1] \
@@ -67,7 +70,7 @@ proc report_corners {label} {
     }
     puts $stream $line
   }
-  puts $stream [format "%-6s %-7s slew %d  capacitance %d" $::mode $label \
+  puts $stream [format "%-6s %-7s slew %d  capacitance %d" $::step $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   close $stream
 }
