@@ -74,7 +74,9 @@ structure, so it replaces the released block in the row without a change
 at the top. ``make eco1-views`` writes its views under the same names into
 ``build/cortona_hdrc_eco1/views``, and ``make eco1-views-commit`` copies
 its LEF and Liberty models into ``views/eco1/``, apart from the released
-ones in ``views/``. The top reads one set or the other.
+ones in ``views/``. The top reads one set or the other. The committed
+ECO views are those of the build that runs 26 and 27 signed off (commit
+87cde40; ``make signoff`` and ``signoff run --release`` passed).
 
 3. Pins
 =======
@@ -236,9 +238,9 @@ Chains               Clock      Length   Inverting
 
 ECO 1 stitches each of its five new flip-flops into the ``clk`` chain of
 the nearest ungated ``clk`` flip-flop, just ahead of it, so the
-``axil_clk`` chain keeps its 91 flip-flops. In the ECO's build of run 24
-the scan flush passed on 16 chains and 8,384 flip-flops, with the
-lengths below, where the chains not listed are as in the table above.
+``axil_clk`` chain keeps its 91 flip-flops. In the ECO's builds of runs
+24 and 26 the scan flush passed on 16 chains and 8,384 flip-flops, with
+the lengths below, where the chains not listed are as in the table above.
 Each new flip-flop adds one inversion to its chain.
 
 =====  =====  ======  ==========

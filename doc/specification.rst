@@ -1051,7 +1051,7 @@ extracted and streamed out, and the views are written from it.
 11.4 Targets
 ------------
 
-The patch of run 24 drives 3 released nets again (the pop) and finds 102
+The patch of run 26 drives 3 released nets again (the pop) and finds 102
 changed endpoints and the five new flip-flops. The endpoints are 27 bits
 of the clipped samples (9 of Y in register 17 and 9 of each chroma
 channel in register 18), 53 registers of the skew FIFO's head and queue
@@ -1059,7 +1059,9 @@ that still differ behind the pop, 15 aligner registers, the four toggles,
 and bit 0 of the read data, the read error and the write error. Their
 copied cones and the new drivers hold 577 cells, and 323 nets of the
 released netlist are reused. The copy removes 409 released gates. After
-the patch 1,724 nets have no wires and are routed.
+the patch 1,718 nets have no wires and are routed. The same patch in
+run 24, which placed a new cell by its inputs alone where it drove a net
+of more than 40 pins, left 1,724.
 
 The ECO's own targets stand as goals in its sign-off configuration. The
 ceilings allow half again of the copied cells and of the routed nets for

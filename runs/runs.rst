@@ -277,3 +277,23 @@ figure that the stage does not give.
      - --
      - --
      - Release rebuilt, ECO 1 signed off on
+   * - 26
+     - 87cde40
+     - ECO 1 with the pop's driver placed by its loads, start cells held at the size that fits, ``func2`` and the flavour trim: ``make signoff`` gave SIGNOFF PASS of the release (29 passed, own checks 13 of 13) and for the ECO 29 passed with only its stale pending row failing, own checks 7 of 7
+     - +4.3 (sign-off)
+     - 0 (sign-off)
+     - +5.6 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers in 50 windows
+     - 52.57% utilization
+     - ECO 1's setup miss mended, its sign-off
+   * - 27
+     - 0e5ab63
+     - ``make signoff`` again with the pending row removed: SIGNOFF PASS of both configurations (release 29 passed, ECO 30 passed) and their own checks (13 of 13, 7 of 7); ``signoff run --release`` of the ECO: SIGNOFF PASS, 31 passed
+     - +4.3 (sign-off)
+     - 0 (sign-off)
+     - +5.6 at FF (sign-off)
+     - 0
+     - 0 router, 0 deck markers in 50 windows
+     - 52.57% utilization
+     - ECO 1's setup miss mended, its sign-off
