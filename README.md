@@ -229,5 +229,6 @@ detailed route of the ECO (31 minutes on 86ca7fc, under the same load).
 On the new machine it installed pytest from Debian's package, since pip
 refused the system's Python. On the machine of run 24 it passed all 10
 checks in 14 minutes on a clean clone of bb9c574, with an empty HOME and
-`env -i`, beside an ECO build, and in 11 minutes on a clean clone of
-0e5ab63, beside a sign-off run.
+`env -i`, beside an ECO build, in 11 minutes on a clean clone of
+0e5ab63, beside a sign-off run, and again in 11 minutes on a clean clone
+of 1c3fa86.
